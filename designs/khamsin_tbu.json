@@ -1,0 +1,26 @@
+{
+  "top": "khamsin_tbu",
+  "files": ["rtl/lib/*.sv", "rtl/mem/*.sv", "rtl/port/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "khamsin_tbu_tb",
+    "files": ["tb/macros/fakeram7_64x256.sv", "tb/macros/fakeregfile_64x64.sv", "model/tbu_model_pkg.sv", "model/khamsin_tbu_model.sv", "tb/khamsin_tbu_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 20,
+    "plusargs": ["+test=virus"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/khamsin_tbu_model.sv",
+  "macros": ["tbu_port", "fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/khamsin_tbu/config.mk", "sdc": ["constraints/khamsin_tbu.func.sdc"]},
+  "goal": {"figure": "bench_glookups_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,56 @@
+# tbu_port sign-off configuration
+include = "signoff/tbu_port.limits.toml"
+design = "designs/tbu_port.json"
+
+[files]
+synth = "build/tbu_port/1_synth.v"
+odb = "build/tbu_port/6_final.odb"
+gds = "build/tbu_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbu_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbu_port.shift.sdc"]
+
+# Port budgets of the partition: req and rsp have 150 ps of top wire on top of the 425 ps budget
+[[timing.port]]
+name = ["req_*", "rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Ports facing the column node, within 60 um
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL declares the ports and ties scan_out low"
