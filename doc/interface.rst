@@ -543,7 +543,9 @@ directly, but never between the read and write slots of one fill.
 
 Hit against fill on one set
   A lookup that enters P1 before the fill's write slot sees the old set; one that enters
-  after it sees the installed way. A fill whose page and context already sit in the set
+  after it sees the installed way. Installs are serialized, and up to two fills wait for
+  their slots. A fill that finds both places taken installs nothing, but its waiting
+  requests are still answered from it, so a later miss to that page walks again. A fill whose page and context already sit in the set
   overwrites that way, so no set holds two copies of a page. An invalid way is taken first,
   and otherwise the tree-PLRU victim.
 
@@ -565,7 +567,8 @@ Fill against invalidation
   never waits for a walk.
 
   Coverage is by scope: all covers every entry, context every entry of ``ctx``, page every
-  entry of ``ctx`` and ``vpn``.
+  entry of ``ctx`` and ``vpn``. An install that waits for its slots when a covering
+  invalidation arrives is cancelled or cleared before the invalidation completes.
 
 Table write against lookup on one row
   A table write takes effect in one cycle. A lookup that reads the row in that cycle or
@@ -577,7 +580,8 @@ Completion of table writes and invalidations
   operation takes effect. It pulses ``update_done`` or ``invalidate_done`` once every lookup
   that entered P1 before that cycle has left, by its response transfer on ``rsp`` or by
   entering the miss queue. Lookups that enter later do not delay the pulse, even when they
-  leave first. Pulses come in ``dn`` order, at most one in a cycle.
+  leave first. A lookup that enters P1 at the edge where the operation takes effect counts
+  as later. Pulses come in ``dn`` order, at most one in a cycle.
 
   The update sequencer reports a ``TABLE`` write done when all eight partitions have pulsed
   ``update_done`` for it. The distribution unit acknowledges an invalidation when all eight

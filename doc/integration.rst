@@ -1,0 +1,142 @@
+Integration notes
+=================
+
+The accelerator carries four copies of ``khamsin_tbu``, one for each quadrant. Every copy is
+the same layout with the same pins and power straps, and it has no strap pins. A copy is told
+apart from the others only by its place on the register ring. You place the four copies as
+delivered, without changing a pin or a strap.
+
+Placing the copies
+------------------
+
+The block is a rectangle of 500 x 250 um, or 550 x 275 um if the first synthesis needed the
+larger outline (the implementation plan, Top floorplan). Place every copy in R0. All wide
+interfaces are then on the north edge, and the supply checkerboard lines up with the chip's.
+
+Bump sites lie at (25 + 50i, 25 + 50j) um from the block's origin, with VDD at (25, 25) um
+and the rails alternating as a checkerboard. Put each copy's origin 25 um west and 25 um south
+of a VDD bump of the chip's 50 um grid. Two copies' origins then differ by (50a, 50b) um with
+a + b even. A copy that is rotated or mirrored loses the pin order of the north edge, and one
+moved by an odd number of pitches puts VDD bumps on VSS sites.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS, at a pitch of about 10 um over the
+whole block. The chip's bumps land on them at the bump sites. M8 and M9 carry only power, and
+no signal of the block uses them.
+
+The block's static drop is analysed with its bump sites as the only sources. Its budget at
+the power-virus load is 2.6% of the supply per rail, which is the 3% limit at 1.15 times that
+load. Of this, 2.0% is for the path from the bumps to the partitions and 0.6% for the path
+inside them. The drop in the package and in the chip's bumps is not included. The IR report
+gives the measured figures, which rest on estimated macro power (the implementation plan,
+Power).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from the west
+     - Layer
+   * - north
+     - p0, p1, p2, p3 (``pN_req_*`` and ``pN_rsp_*``, 132 pins each), walker (``walk_req_*``
+       and ``walk_fill_*``, 196 pins), p4, p5, p6, p7
+     - M7, the walker M5 and M7
+   * - south, middle
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``
+     - M5 and M7
+   * - east, west
+     - none
+     -
+
+The north edge holds 1,252 signal pins and the south edge 274. Each port's pins sit above its
+partition, so p0 lies at the west end and p7 at the east end. The interface specification
+(Top-level ports) gives the widths and the budget of every port. The budgets count from the
+mean clock arrival at the block's registers, which the Liberty views include.
+
+Walker
+------
+
+The walker must keep these rules, which the interface specification sets out under Walker
+port and Clocks and resets:
+
+* It sends the fill of every walk that it accepted, exactly once, and never waits for an
+  acknowledgment to do so.
+* It keeps at most four invalidations unacknowledged.
+* Its channel state resets with the block's ``rst_n``. It then discards every walk that it
+  accepted and every invalidation not yet acknowledged.
+* A fill that it still presents after that reset is taken and dropped, unless it matches a
+  waiting entry by port, slot, page and context.
+
+With these rules ``walk_fill_ready`` never waits on a blocked response port.
+
+DMA ports
+---------
+
+Each DMA port must keep these rules:
+
+* It does not reuse an ``id`` until that request has been answered.
+* It accepts responses in any order. Every request is answered exactly once.
+* It resets its record of outstanding requests with the block's ``rst_n``, because requests
+  in flight at that reset are never answered.
+
+While the ``clk`` domain is in reset, ``pN_req_ready`` and ``pN_rsp_valid`` are 0.
+
+Register ring
+-------------
+
+Each copy holds one ring node, addressed by hop count. Chain the four copies' ``ring_out`` to
+the next copy's ``ring_in``. A command with ``hop`` k is taken by the k-th node that it
+reaches, counting from 0, and its response travels on around the ring to the sender. Both
+directions are valid/ready on ``ring_clk``, and neither accepts a transfer while its side is
+in reset. The interface specification (Register ring) gives the packet and the registers.
+
+Scan
+----
+
+The block has 36 scan chains, 32 in the partitions and four at the top. In scan shift,
+``scan_enable`` and ``test_mode`` are 1 and both clocks run at 100 MHz. Each flop inverts
+the chain data, because the scan flops have only an inverted output.
+
+Hand-off views
+--------------
+
+A full build writes these views under ``build/``, one folder for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Contents
+   * - GDS
+     - top, partition
+     - final layout, the top with its eight partitions in place
+   * - LEF
+     - top, partition
+     - abstract with outline, signal pins, supply pins (M9 at the top, M6 in the partition)
+       and obstructions over the routing layers
+   * - Liberty
+     - top, partition
+     - one file for each corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C), each
+       written with that corner alone and without a driving cell on the clock port
+   * - netlist
+     - top, partition
+     - final Verilog with scan flops and stitched chains
+   * - SPEF
+     - top, partition
+     - parasitics of the final layout, from the kit's one set of extraction rules
+   * - SDC
+     - top, partition
+     - constraints for the functional mode and for scan shift
+   * - pin order
+     - top
+     - the signal pins of each edge in order from the west
+   * - IR report
+     - top
+     - static drop on each rail at the top and in each partition
