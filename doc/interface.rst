@@ -54,8 +54,10 @@ Reset of the clk domain alone
   buffer, the drain marks and the context table are cleared, so every context is disabled
   until it is written again. The contents of the tag, data and table macros are kept.
   Requests accepted before the reset are never answered. While ``rst_n`` is low and until
-  the domain has left reset, ``pN_req_ready``, ``pN_rsp_valid``, ``walk_req_valid`` and
-  ``walk_fill_ready`` are 0. The walker must reset its channel state with ``rst_n``: it
+  the domain has left reset, ``walk_req_valid`` and ``walk_fill_ready`` are 0. The
+  partitions take their synchronous reset from a register of the top, so
+  ``pN_req_ready`` and ``pN_rsp_valid`` fall at the second rising edge of ``clk`` after
+  ``rst_n`` falls, and a request taken up to that edge is lost with the reset. The walker must reset its channel state with ``rst_n``: it
   discards every walk that it accepted and every invalidation that is not acknowledged. A
   fill that is still presented after the reset is accepted and dropped unless it matches a
   waiting entry by port, slot, page and context. The ring node answers every command that
@@ -543,9 +545,10 @@ directly, but never between the read and write slots of one fill.
 
 Hit against fill on one set
   A lookup that enters P1 before the fill's write slot sees the old set; one that enters
-  after it sees the installed way. Installs are serialized, and up to two fills wait for
-  their slots. A fill that finds both places taken installs nothing, but its waiting
-  requests are still answered from it, so a later miss to that page walks again. A fill whose page and context already sit in the set
+  after it sees the installed way. Installs are serialized. Every fill that matches a
+  waiting walk that is not stale, and carries no walk fault, is installed unless a covering
+  invalidation cancels it first. The install data waits in the walk's owner entry, and
+  the owner replays after its install has read the set. A fill whose page and context already sit in the set
   overwrites that way, so no set holds two copies of a page. An invalid way is taken first,
   and otherwise the tree-PLRU victim.
 
@@ -567,12 +570,16 @@ Fill against invalidation
   never waits for a walk.
 
   Coverage is by scope: all covers every entry, context every entry of ``ctx``, page every
-  entry of ``ctx`` and ``vpn``. An install that waits for its slots when a covering
+  entry of ``ctx`` and ``vpn``. Context and all-scope invalidations take effect in the
+  cycle after their ``dn`` transfer. A page invalidation takes a slot to read the tags and
+  takes effect four cycles later, when it reaches P4. Installs wait while a page
+  invalidation is in the pipeline. A later context or all-scope invalidation can therefore
+  take effect before an earlier page invalidation, but the done pulses keep ``dn`` order. An install that waits for its slots when a covering
   invalidation arrives is cancelled or cleared before the invalidation completes.
 
 Table write against lookup on one row
-  A table write takes effect in one cycle. A lookup that reads the row in that cycle or
-  before gets the old row, and one after it the new row. A request waiting in the miss queue
+  A table write takes effect in the cycle after its ``dn`` transfer. A lookup that reads
+  the row in that cycle or before gets the old row, and one after it the new row. A request waiting in the miss queue
   reads the tables when it replays.
 
 Completion of table writes and invalidations
@@ -592,14 +599,17 @@ BIST against traffic
   request it accepted has been answered, its miss queue is empty (the fills of stale walks
   included) and its drain marks are done. It then runs March C- on its five macros and ends
   with every TLB entry invalid, ``bist_fail`` set and one pulse of ``bist_done``; then
-  ``req_ready`` rises again. ``dn_ready`` stays 1 throughout: fills that arrive during the
-  March test are dropped, and invalidations are acknowledged at once, because no lookup is
-  in flight. The top sends no table write while BIST runs. The table macros hold BIST data
-  afterwards and must be written again before use.
+  ``req_ready`` rises again. A request transferred at the edge that takes the BIST start
+  is still answered before the March test. ``dn_ready`` stays 1 throughout: fills that
+  arrive during the March test are dropped, and invalidations complete within a few
+  cycles, because no lookup is in flight. The top sends no table write while BIST runs. A
+  partition that gets one anyway pulses ``update_done``, and only a context-table write
+  takes effect. A clean March test leaves every row of the five macros at zero, so the
+  tables must be written again before use.
 
 Request flow control
   ``req_ready`` falls whenever a request taken now could meet a full miss queue, so a miss
   never finds the queue full. The queue keeps back one entry for each lookup that can be
-  ahead of it (two in the request skid and four in P1 to P4), so hits also stop once only
-  six entries are free. With MISS_DEPTH 16 the port takes new requests while at most ten
-  entries are in use.
+  ahead of it (one in the request skid, the one being accepted and three in P2 to P4), so
+  hits also stop once only five entries are free. With MISS_DEPTH 16 the port takes new
+  requests while at most eleven entries are in use.
