@@ -1,0 +1,64 @@
+# Partition abstract and timing view
+
+source [file dirname [info script]]/setup.tcl
+read_db $results/3_place.odb
+
+# Read the SDC without its driving cells, which the timing model would
+# otherwise count into every arc
+set source_sdc [open $::env(SDC)]
+set view_sdc_name $results/abstract_$corner.sdc
+set view_sdc [open $view_sdc_name w]
+foreach line [split [read $source_sdc] \n] {
+  if {![string match set_driving_cell* $line]} { puts $view_sdc $line }
+}
+close $source_sdc
+close $view_sdc
+read_sdc $view_sdc_name
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Write the Liberty view of this corner
+set_clock_latency -source 0 [all_clocks]
+set view $results/tbu_port_$corner.lib
+write_timing_model -library_name tbu_port_$corner -cell_name tbu_port $view
+
+# Give outputs driven by tie cells, through buffers or inverters, their
+# constant. The model has no arc for them, so the top would otherwise see
+# unconstrained endpoints instead of constants.
+set constants [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[regexp {^TIE(HI|LO)} $cell -> level]} {
+      dict set constants [$bterm getName] [expr {($level eq "HI") ^ $inverted}]
+      break
+    }
+    if {![regexp {^(BUF|INV)x} $cell -> kind]} break
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set stream [open $view]
+set text [read $stream]
+close $stream
+dict for {pin value} $constants {
+  set text [string map [list "pin(\"$pin\") \{\n      direction : output;" \
+    "pin(\"$pin\") \{\n      direction : output;\n      function : \"$value\";"] $text]
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
+puts "abstract: [dict size $constants] constant outputs in $view: [dict keys $constants]"
+
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/tbu_port.lef
+}

@@ -1,0 +1,15 @@
+run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+tbu_port_first_synthesis,synthesis,,,,,,8538
+tbu_port_synthesis_abc_area,synthesis,,,,,,8829
+tbu_port_synthesis_hierarchical,synthesis,,,,,,8886
+tbu_port_floorplan_core_on_die,grid (failed PSM-0069),,,,,,
+tbu_port_scan_swap_master,placement (failed ODB-0045),,,,,,
+tbu_port_place_repair_design,placement,-0.2919,-204.331,0.0225,,,
+tbu_port_place_repair_timing,placement,-0.0651,-0.5358,0.0116,,,
+tbu_port_place_timing_driven,placement,-0.0012,-0.0049,0.0226,0.0998,,9070
+tbu_port_place_timing_driven_rtl2,placement,-0.0022,-0.0057,0.0215,,,
+tbu_port_place_last,placement,-0.0092,-0.0683,0.0214,0.0987,,9106
+tbu_port_place_abc_area,placement,-0.0285,-0.2345,0.0129,0.0994,,9374
+khamsin_tbu_synthesis_with_port_rtl,synthesis (failed),,,,,,
+khamsin_tbu_synthesis,synthesis,,,,,,74384
+khamsin_tbu_floorplan,grid,,,,,,
