@@ -406,10 +406,11 @@ invalidations, table writes and BIST starts. Bits 95:93 give the operation.
      - accepted and ignored
 
 Messages are taken in order. ``dn_ready`` depends on no response port: it is 0 only in reset
-and while the partition's FIFO of drain marks is full. That FIFO holds five marks, which is
-the four unacknowledged invalidations that the walker may send plus the one table write that
-the update sequencer keeps outstanding, so in a system that keeps these limits it never
-holds ``dn_ready`` low.
+and while the partition's FIFO of drain marks is full. That FIFO holds six marks. At most
+five operations can be outstanding in a system that keeps its limits (the four
+unacknowledged invalidations of the walker and the one table write of the update
+sequencer), so a place is always free for the next message and the FIFO never holds
+``dn_ready`` low.
 
 Walk request from a partition
 -----------------------------

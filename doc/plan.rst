@@ -281,10 +281,12 @@ the partition pulses ``update_done`` or ``invalidate_done`` and drops the mark. 
 lookups are in flight (the credits) and at most six epochs are open, so three bits suffice
 for both.
 
-The mark FIFO holds five marks. The walker keeps at most four invalidations unacknowledged,
+The mark FIFO holds six marks. The walker keeps at most four invalidations unacknowledged,
 and the update sequencer keeps one table write outstanding. A partition completes each of
-them before the top can acknowledge or report it, so at most five marks wait at once and
-``dn_ready`` never falls in a system that keeps these limits.
+them before the top can acknowledge or report it, so at most five marks wait at once. The
+sixth place keeps room for the next message, because ``dn_ready`` falls as soon as the FIFO
+is full. The protocol model found that five places stop every port behind one port that
+holds ``rsp_ready`` low.
 
 Top units
 ---------

@@ -18,7 +18,7 @@ module tbu_port_drain (
   output logic            empty
 );
 
-  localparam int MARKS = 5;
+  localparam int MARKS = 6;
 
   // A mark is taken in dn order when its message is accepted, and recorded
   // when the operation takes effect. Lookups carry the open epoch; recording
