@@ -561,14 +561,17 @@ Two misses to one page
   other.
 
 Fill against invalidation
-  An invalidation that arrives while a covered walk is outstanding marks the walk stale. A
+  An invalidation marks stale every covered walk that is outstanding when the invalidation
+  takes effect. A fill taken before that cycle is handled as if it came first, even when it
+  was taken on ``dn`` after the invalidation, and the answers it gives leave before that
+  invalidation's ``invalidate_done``. A
   stale walk takes no joiners, its fill installs nothing and answers nobody, and its waiting
   requests walk again once that fill has returned. An invalidation also takes away the
   returned translation of every covered request in the miss queue that has not yet entered
   P1 for its replay, including one that takes a fill in the same cycle, and those requests
   walk again. A replay that has entered P1 before the invalidation counts as a lookup in
-  flight. A fill that arrives after the invalidation installs normally. The acknowledgment
-  never waits for a walk.
+  flight. The fill of a walk sent after the invalidation took effect installs normally. The
+  acknowledgment never waits for a walk.
 
   Coverage is by scope: all covers every entry, context every entry of ``ctx``, page every
   entry of ``ctx`` and ``vpn``. Context and all-scope invalidations take effect in the
