@@ -36,14 +36,18 @@ Clocks and resets
      - Asynchronous active-low reset of the ``ring_clk`` domain. It is synchronized inside the top.
    * - ``rst_n``
      - partition
-     - Synchronous active-low reset, driven by a register of the top on ``clk``.
+     - Synchronous active-low reset, driven by a register of the top on ``clk``. The
+       partition registers it once, so its outputs take their reset values after the second
+       rising edge at which ``rst_n`` is low, and it leaves reset one cycle after ``rst_n``
+       rises.
    * - ``scan_enable``, ``test_mode``
      - both
      - Both are 1 in scan shift and 0 in the functional mode. With ``test_mode`` at 1 the
        reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight through.
 
 The ``clk`` domain leaves reset a fixed number of cycles after ``rst_n`` rises: two cycles of
-synchronizer and one register stage in the top, then one cycle in the partition. The first
+synchronizer and one register stage in the top, then two cycles in the partition, which
+registers its ``rst_n`` once because the pin is timed late in the cycle. The first
 ``clk`` edge at which ``pN_req_ready`` is 1 after reset is the first edge at which a request
 can be accepted, and a request presented in that cycle is accepted.
 
@@ -56,7 +60,7 @@ Reset of the clk domain alone
   Requests accepted before the reset are never answered. While ``rst_n`` is low and until
   the domain has left reset, ``walk_req_valid`` and ``walk_fill_ready`` are 0. The
   partitions take their synchronous reset from a register of the top, so
-  ``pN_req_ready`` and ``pN_rsp_valid`` fall at the second rising edge of ``clk`` after
+  ``pN_req_ready`` and ``pN_rsp_valid`` fall at the third rising edge of ``clk`` after
   ``rst_n`` falls, and a request taken up to that edge is lost with the reset. The walker must reset its channel state with ``rst_n``: it
   discards every walk that it accepted and every invalidation that is not acknowledged. A
   fill that is still presented after the reset is accepted and dropped unless it matches a
@@ -615,5 +619,6 @@ Request flow control
   ``req_ready`` falls whenever a request taken now could meet a full miss queue, so a miss
   never finds the queue full. The queue keeps back one entry for each lookup that can be
   ahead of it (one in the request skid, the one being accepted and three in P2 to P4), so
-  hits also stop once only five entries are free. With MISS_DEPTH 16 the port takes new
-  requests while at most eleven entries are in use.
+  hits also stop once only five entries are free. MISS_DEPTH is 8, so the port takes new
+  requests while at most three entries are in use, so hits stop while four or more
+  requests wait for walks.

@@ -24,7 +24,7 @@ module tbu_port_tb;
   import tbu_model_pkg::*;
   import tbu_port_tb_pkg::*;
 
-  localparam int MISS_DEPTH = 16;
+  localparam int MISS_DEPTH = 8;
   localparam longint WATCHDOG_CYCLES = 200000;
 
   // Ready modes

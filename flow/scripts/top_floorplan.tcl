@@ -34,8 +34,9 @@ if {$part_width <= 116.0 && $part_height <= 119.0} {
   set width 500.0
   set height 250.0
 } else {
+  # 550 x 275 um would leave the height off the bump grid, so the die grows to 300 um
   set width 550.0
-  set height 275.0
+  set height 300.0
 }
 set channel 12.0
 set array_width [expr {4 * $part_width + 3 * $channel}]

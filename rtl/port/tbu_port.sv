@@ -1,6 +1,6 @@
 // Translation partition of one DMA port
 module tbu_port #(
-  parameter int MISS_DEPTH = 16
+  parameter int MISS_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +28,13 @@ module tbu_port #(
   input  logic        scan_enable,
   input  logic        test_mode
 );
+
+  // Register the reset, which arrives late in the cycle from the column node
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Requests that can reach P4 after req_ready is decided: one in the skid,
   // the one being accepted and three in P2 to P4.
@@ -170,7 +177,7 @@ module tbu_port #(
   assign mark_alloc = dn_take & ((dn_data[95:93] == 3'd1) | (dn_data[95:93] == 3'd2));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       dn_q_valid <= 1'b0;
     end else begin
       dn_q_valid <= dn_take;
@@ -200,7 +207,7 @@ module tbu_port #(
   // It always enters P1 in the next cycle: its arrival blocks a new fill read,
   // so no write slot can follow.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       page_valid <= 1'b0;
     end else begin
       page_valid <= f_page & ~bist_running;
@@ -225,7 +232,7 @@ module tbu_port #(
     .DEPTH (2)
   ) u_skid (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_enable (scan_enable),
     .push        (req_valid & req_ready),
     .push_data   ({|req_data[71:66], req_data[65:0]}),
@@ -241,7 +248,7 @@ module tbu_port #(
   assign req_ready_next = ~skid_valid_next[1] & reserve_ok & ~bist_block;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= req_ready_next;
@@ -256,7 +263,7 @@ module tbu_port #(
 
   tbu_port_arbiter u_arbiter (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .write_pending   (write_pending),
     .fill_waiting    (install_waiting),
     .page_waiting    (page_valid),
@@ -286,7 +293,7 @@ module tbu_port #(
   // Read valid and context flops of the set
   tbu_port_valid_array u_valid_array (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_enable (scan_enable),
     .read_set    (p1_set),
     .read_ctx    (p1_ctx),
@@ -307,7 +314,7 @@ module tbu_port #(
 
   tbu_port_plru u_plru (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .read_set   (p1_set),
     .victim     (p1_plru_victim),
     .update     (plru_update),
@@ -326,7 +333,7 @@ module tbu_port #(
   // Read the context table
   tbu_port_context_table u_context_table (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_enable (scan_enable),
     .write       (table_write & (table_select == 2'd3)),
     .write_row   (table_row),
@@ -420,7 +427,7 @@ module tbu_port #(
   // Run P2 to P4
   tbu_port_lookup u_lookup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_enable     (scan_enable),
     .p1_valid        (p1_valid),
     .p1_kind         (p1_kind),
@@ -471,7 +478,7 @@ module tbu_port #(
     .DEPTH (6)
   ) u_output_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_enable (scan_enable),
     .push        (p4_response),
     .push_data   ({p4_epoch, p4_rsp}),
@@ -491,7 +498,7 @@ module tbu_port #(
     .RESERVE    (RESERVE)
   ) u_miss_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_enable     (scan_enable),
     .compare_key     (p3_key),
     .alloc           (p4_miss),
@@ -521,7 +528,7 @@ module tbu_port #(
   // Log faults of non-speculative responses
   tbu_port_fault_queue u_fault_queue (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_enable (scan_enable),
     .push        (p4_fault_record),
     .push_entry  (p4_fault_entry),
@@ -545,7 +552,7 @@ module tbu_port #(
 
   tbu_port_drain u_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .alloc           (mark_alloc),
     .alloc_update    (dn_data[94]),
     .alloc_index     (mark_index),
@@ -567,7 +574,7 @@ module tbu_port #(
 
   tbu_port_bist_control u_bist_control (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .start_request (f_bist),
     .idle          (idle),
     .engine_done   (bist_engine_done),
@@ -580,7 +587,7 @@ module tbu_port #(
 
   tbu_bist u_bist (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .start       (bist_start),
     .busy        (bist_busy),
     .done        (bist_engine_done),

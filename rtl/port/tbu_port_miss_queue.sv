@@ -1,6 +1,6 @@
 // Miss queue
 module tbu_port_miss_queue #(
-  parameter int MISS_DEPTH = 16,
+  parameter int MISS_DEPTH = 8,
   parameter int RESERVE = 5
 ) (
   input  logic        clk,
