@@ -27,3 +27,26 @@ function-port:
 
 function-top:
 	signoff run signoff/khamsin_tbu.toml --only lock,design,bench,mutants --out build/signoff/khamsin_tbu.function
+
+# Flow checks of every landing: the partition through placement, its floorplan
+# checks, the top's synthesis on the placed partition, and early sign-off of both
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory place-port timing-port check-floorplan test-check-floorplan
+	signoff run signoff/tbu_port.toml --early build/tbu_port/3_place.odb --out build/ci/tbu_port.early
+	$(MAKE) --no-print-directory abstract-port synth-top
+	signoff run signoff/khamsin_tbu.toml --early build/khamsin_tbu/1_synth.v --out build/ci/khamsin_tbu.early
+
+# Layout pictures for the documents
+.PHONY: pictures
+pictures: build/tbu_port/3_place.odb build/khamsin_tbu/2_floorplan.odb
+	mkdir -p build/pictures doc/pictures
+	PICTURE_DB=build/tbu_port/3_place.odb PICTURE_DEF=build/pictures/tbu_port_place.def \
+	  openroad -no_init -no_splash -exit scripts/write_def.tcl
+	PICTURE_DB=build/khamsin_tbu/2_floorplan.odb PICTURE_DEF=build/pictures/khamsin_tbu_floorplan.def \
+	  openroad -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/tbu_port_place.def \
+	  -rd out_path=doc/pictures/tbu_port_place.png -rd width=600 -rd height=600
+	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/khamsin_tbu_floorplan.def \
+	  -rd extra_lef=$(abspath build/tbu_port/tbu_port.lef) \
+	  -rd out_path=doc/pictures/khamsin_tbu_floorplan.png -rd width=1100 -rd height=600
