@@ -9,13 +9,18 @@ const
   BUFFER_PLACES : 2;
   SKID_PLACES : 2;
   INV_LIMIT : 1;
-  MARK_DEPTH : 2;
+  SPARE_PLACES : 1;
+  -- one mark per unacknowledged invalidation, one for the table write, spare places
+  MARK_DEPTH : INV_LIMIT + 1 + SPARE_PLACES;
   REMAPS : 1;
   TABLE_WRITES : 1;
+  CLEAR_BY_OLD_CONTEXT : false;
   TAKE_AWAY : true;
   EPOCHS : true;
+  OLDEST_EPOCH_FIRST : true;
   FORWARD_FILL : true;
-  INSTALLS_FIRST : true;
+  HOLD_INSTALLS : true;
+  CHECK_INSTALLS : true;
   CHECK_LIVENESS : false;
 
 type
@@ -26,8 +31,9 @@ type
   Id : scalarset(IDS);
   Version : 0..REMAPS;
   TableVersion : 0..TABLE_WRITES;
-  Epoch : 0..MARK_DEPTH;
+  Age : 0..MARK_DEPTH;
   MarkCount : 0..MARK_DEPTH;
+  MarkIndex : 0..MARK_DEPTH-1;
   Places : 0..BUFFER_PLACES;
   Stage : 1..4;
 
@@ -37,57 +43,53 @@ type
     id : Id;
   end;
 
-  OpKind : enum { Bubble, Lookup, Replay, FillRead, FillWrite, PageInv, ScopeInv };
+  OpKind : enum { Bubble, Lookup, Replay, FillRead, FillWrite, PageInv };
   Op : record
     kind : OpKind;
     page : Page;
     ctx : Context;
     id : Id;
     hit : boolean;
+    way : Way;
     version : Version;
     table : TableVersion;
-    epoch : Epoch;
-    behind : MarkCount;
-    all : boolean;
+    age : Age;
   end;
 
-  EntryState : enum { Free, NeedWalk, Walking, Joined, Filled };
+  EntryState : enum { Free, Owner, Joined, Ready };
   Entry : record
     state : EntryState;
     page : Page;
     ctx : Context;
     id : Id;
+    sent : boolean;
     stale : boolean;
     owner : Slot;
     version : Version;
+    install : boolean;
   end;
 
-  Install : record
-    page : Page;
-    ctx : Context;
-    version : Version;
-  end;
-
+  Scope : enum { PageScope, ContextScope, AllScope };
   MarkKind : enum { PageMark, ContextMark, AllMark, TableMark };
-  MarkState : enum { Waiting, Granted, Effective };
   Mark : record
     kind : MarkKind;
-    state : MarkState;
+    recorded : boolean;
+    drained : boolean;
+    age : Age;
+    count : Places;
     page : Page;
     ctx : Context;
     frees : Version;
-    epoch : Epoch;
-    count : 0..BUFFER_PLACES;
   end;
 
-  DnKind : enum { FillMessage, InvMessage, TableMessage };
+  DnKind : enum { NoMessage, FillMessage, InvMessage, TableMessage };
   DnMessage : record
     kind : DnKind;
     slot : Slot;
     page : Page;
     ctx : Context;
     version : Version;
-    scope : MarkKind;
+    scope : Scope;
   end;
 
   Walk : record
@@ -103,12 +105,14 @@ var
   req : Request;
   outstanding : array[Id] of boolean;
 
-  -- P0 skid and credits
+  -- P0 skid, credits, page invalidation waiting for its slot
   skid : array[0..SKID_PLACES-1] of Request;
   skid_count : 0..SKID_PLACES;
   req_ready : boolean;
   credits : Places;
-  credit_return : Places;
+  credit_return : boolean;
+  page_waiting : boolean;
+  page_op : Op;
 
   -- P1 to P4 and the output buffer
   stage : array[Stage] of Op;
@@ -121,17 +125,18 @@ var
   way_page : array[Way] of Page;
   way_version : array[Way] of Version;
 
-  -- miss queue, fills waiting for their slots, walk requests
+  -- miss queue and walk request register
   entries : array[Slot] of Entry;
-  installs : array[0..MISS_SLOTS-1] of Install;
-  install_count : 0..MISS_SLOTS;
-  miss_presented : boolean;
+  miss_valid : boolean;
   miss_slot : Slot;
 
-  -- drain marks
-  marks : array[0..MARK_DEPTH-1] of Mark;
+  -- dn register and drain marks
+  -- Epochs are held as ages, the number of marks recorded since, so that
+  -- states do not differ by the offset of a wrapping epoch counter.
+  dn_q : DnMessage;
+  marks : array[MarkIndex] of Mark;
   mark_count : MarkCount;
-  epoch : Epoch;
+  oldest_age : Age;
 
   -- top side: dn channel, walker, page tables, table writes
   dn_valid : boolean;
@@ -152,13 +157,31 @@ begin
   return o.kind = Lookup | o.kind = Replay;
 end;
 
-function covers(kind : MarkKind; scope_page : Page; scope_ctx : Context; page : Page; ctx : Context) : boolean;
+function message_covers(m : DnMessage; page : Page; ctx : Context) : boolean;
 begin
-  switch kind
-  case PageMark: return scope_page = page & scope_ctx = ctx;
-  case ContextMark: return scope_ctx = ctx;
+  switch m.scope
+  case PageScope: return m.page = page & m.ctx = ctx;
+  case ContextScope: return m.ctx = ctx;
+  else return true;
+  end;
+end;
+
+function mark_covers(m : Mark; page : Page; ctx : Context) : boolean;
+begin
+  switch m.kind
+  case PageMark: return m.page = page & m.ctx = ctx;
+  case ContextMark: return m.ctx = ctx;
   case AllMark: return true;
   else return false;
+  end;
+end;
+
+function mark_kind(scope : Scope) : MarkKind;
+begin
+  switch scope
+  case PageScope: return PageMark;
+  case ContextScope: return ContextMark;
+  else return AllMark;
   end;
 end;
 
@@ -172,59 +195,47 @@ begin
   return n;
 end;
 
-function effective_marks() : MarkCount;
-var n : MarkCount;
+-- Lookups in P2 to P4 and in the output buffer that carry the epoch of this age
+function age_in_flight(a : Age) : boolean;
 begin
-  n := 0;
-  for i : 0..MARK_DEPTH-1 do
-    if i < mark_count then
-      if marks[i].state = Effective then n := n + 1; end;
+  for k := 2 to 4 do
+    if is_lookup(stage[k]) then
+      if stage[k].age = a then return true; end;
     end;
   end;
-  return n;
+  for i : 0..BUFFER_PLACES-1 do
+    if i < buffer_count then
+      if buffer[i].age = a then return true; end;
+    end;
+  end;
+  return false;
 end;
 
--- Lookups that entered P1 before the head mark
+-- Lookups still in flight that entered P1 before the head mark was recorded
 function older_than_head() : boolean;
-var n : MarkCount;
 begin
-  n := effective_marks();
   for k : Stage do
     if is_lookup(stage[k]) then
-      if stage[k].behind = n then return true; end;
+      if stage[k].age >= marks[0].age then return true; end;
     end;
   end;
   for i : 0..BUFFER_PLACES-1 do
     if i < buffer_count then
-      if buffer[i].behind = n then return true; end;
+      if buffer[i].age >= marks[0].age then return true; end;
     end;
   end;
   return false;
 end;
 
-function epoch_in_flight(e : Epoch) : boolean;
+function lookups_in_flight() : Places;
+var n : 0..BUFFER_PLACES+4;
 begin
-  for k : Stage do
-    if is_lookup(stage[k]) then
-      if stage[k].epoch = e then return true; end;
-    end;
-  end;
-  for i : 0..BUFFER_PLACES-1 do
-    if i < buffer_count then
-      if buffer[i].epoch = e then return true; end;
-    end;
-  end;
-  return false;
-end;
-
-function lookups_in_flight() : 0..BUFFER_PLACES;
-var n : 0..BUFFER_PLACES;
-begin
-  n := 0;
+  n := buffer_count;
   for k : Stage do
     if is_lookup(stage[k]) then n := n + 1; end;
   end;
-  return n + buffer_count;
+  assert n <= BUFFER_PLACES "more lookups in flight than credits";
+  return n;
 end;
 
 procedure clear_op(var o : Op);
@@ -239,82 +250,44 @@ begin
   entries[s].state := Free;
 end;
 
--- Count a lookup leaving by response or by entering the miss queue
+procedure make_owner(s : Slot);
+begin
+  entries[s].state := Owner;
+  entries[s].sent := false;
+  entries[s].stale := false;
+  undefine entries[s].owner;
+  undefine entries[s].version;
+  undefine entries[s].install;
+end;
+
+procedure clear_way(w : Way);
+begin
+  way_valid[w] := false;
+  undefine way_ctx[w];
+  undefine way_page[w];
+  undefine way_version[w];
+end;
+
+procedure set_way(w : Way; o : Op);
+begin
+  way_valid[w] := true;
+  way_ctx[w] := o.ctx;
+  way_page[w] := o.page;
+  way_version[w] := o.version;
+end;
+
+-- A lookup leaves by its response transfer or by entering the miss queue
 procedure lookup_leaves();
 begin
   if !EPOCHS then
-    for i : 0..MARK_DEPTH-1 do
+    for i : MarkIndex do
       if i < mark_count then
-        if marks[i].state = Effective & marks[i].count > 0 then
+        if marks[i].recorded & marks[i].count > 0 then
           marks[i].count := marks[i].count - 1;
         end;
       end;
     end;
   end;
-end;
-
--- An operation takes effect: every lookup now in flight is behind its mark
-procedure mark_takes_effect(i : 0..MARK_DEPTH-1);
-begin
-  marks[i].state := Effective;
-  marks[i].epoch := epoch;
-  marks[i].count := lookups_in_flight();
-  if epoch = MARK_DEPTH then epoch := 0; else epoch := epoch + 1; end;
-  for k : Stage do
-    if is_lookup(stage[k]) then stage[k].behind := stage[k].behind + 1; end;
-  end;
-  for j : 0..BUFFER_PLACES-1 do
-    if j < buffer_count then buffer[j].behind := buffer[j].behind + 1; end;
-  end;
-end;
-
-function granted_mark() : 0..MARK_DEPTH-1;
-begin
-  for i : 0..MARK_DEPTH-1 do
-    if i < mark_count then
-      if marks[i].state = Granted then return i; end;
-    end;
-  end;
-  error "invalidation slot without a granted mark";
-  return 0;
-end;
-
--- Oldest invalidation not yet in effect, waiting for its slot
-function invalidation_waits() : boolean;
-var i : MarkCount;
-begin
-  i := effective_marks();
-  if i >= mark_count then return false; end;
-  return marks[i].kind != TableMark & marks[i].state = Waiting;
-end;
-
-function head_done() : boolean;
-begin
-  if mark_count = 0 then return false; end;
-  if marks[0].state != Effective then return false; end;
-  if EPOCHS then return !epoch_in_flight(marks[0].epoch); end;
-  return marks[0].count = 0;
-end;
-
--- Pulse invalidate_done or update_done for the head mark
-procedure pulse_done();
-begin
-  assert !older_than_head() "done pulse while a lookup that entered before it is unanswered";
-  cover "invalidate_done while later lookups are in flight"
-    marks[0].kind != TableMark & !older_than_head() & lookups_in_flight() > 0;
-  if marks[0].kind = TableMark then
-    tables_completed := tables_issued;
-  else
-    if freed[marks[0].page][marks[0].ctx] < marks[0].frees then
-      freed[marks[0].page][marks[0].ctx] := marks[0].frees;
-    end;
-    inv_outstanding := inv_outstanding - 1;
-  end;
-  for i : 0..MARK_DEPTH-1 do
-    if i + 1 < mark_count then marks[i] := marks[i+1]; end;
-  end;
-  mark_count := mark_count - 1;
-  undefine marks[mark_count];
 end;
 
 procedure respond(o : Op);
@@ -325,69 +298,75 @@ begin
   assert o.table >= tables_completed "answer with a table row older than a completed table write";
 end;
 
--- Fill into the miss queue and the install queue
-procedure take_fill(m : DnMessage);
-var s : Slot;
+-- Pulse invalidate_done or update_done for the head mark
+procedure pulse_done();
 begin
-  s := m.slot;
-  if entries[s].state != Walking | entries[s].page != m.page | entries[s].ctx != m.ctx then
-    error "fill that matches no waiting entry";
-  end;
-  if entries[s].stale then
-    cover "fill of a stale walk" true;
-    entries[s].state := NeedWalk;
-    entries[s].stale := false;
+  assert !older_than_head() "done pulse while a lookup that entered before it is unanswered";
+  cover "invalidate_done while later lookups are in flight"
+    marks[0].kind != TableMark & lookups_in_flight() > 0;
+  if marks[0].kind = TableMark then
+    tables_completed := tables_issued;
   else
-    for n : Slot do
-      if n = s | (entries[n].state = Joined & entries[n].owner = s) then
-        assert entries[n].page = m.page & entries[n].ctx = m.ctx "joined entry takes a fill for another page";
-        entries[n].state := Filled;
-        entries[n].version := m.version;
-        undefine entries[n].owner;
-        undefine entries[n].stale;
-      end;
+    if freed[marks[0].page][marks[0].ctx] < marks[0].frees then
+      freed[marks[0].page][marks[0].ctx] := marks[0].frees;
     end;
-    assert install_count < MISS_SLOTS "install queue overflow";
-    installs[install_count].page := m.page;
-    installs[install_count].ctx := m.ctx;
-    installs[install_count].version := m.version;
-    install_count := install_count + 1;
+    inv_outstanding := inv_outstanding - 1;
   end;
-end;
-
--- Invalidation in the miss queue, in its dn cycle
-procedure take_invalidation(m : DnMessage);
-begin
-  for n : Slot do
-    if entries[n].state != Free & covers(m.scope, m.page, m.ctx, entries[n].page, entries[n].ctx) then
-      if entries[n].state = Walking then entries[n].stale := true; end;
-      if entries[n].state = Filled & TAKE_AWAY then
-        cover "translation taken away before its replay" true;
-        entries[n].state := NeedWalk;
-        entries[n].stale := false;
-        undefine entries[n].version;
-      end;
-    end;
+  for i : MarkIndex do
+    if i + 1 < mark_count then marks[i] := marks[i+1]; end;
   end;
-  assert mark_count < MARK_DEPTH "drain mark FIFO overflow";
+  mark_count := mark_count - 1;
   undefine marks[mark_count];
-  marks[mark_count].kind := m.scope;
-  marks[mark_count].state := Waiting;
-  marks[mark_count].page := m.page;
-  marks[mark_count].ctx := m.ctx;
-  marks[mark_count].frees := m.version;
-  mark_count := mark_count + 1;
 end;
 
--- Miss at P4: join a walk, take a fill of this cycle, or own a new walk
-procedure miss_enters_queue(o : Op; fill_taken : boolean; fill : DnMessage; before : array[Slot] of Entry);
+-- Record a mark when its operation takes effect
+procedure record_mark(i : MarkIndex);
+begin
+  cover "mark recorded ahead of an older mark"
+    exists j : MarkIndex do j < i & !marks[j].recorded end;
+  marks[i].recorded := true;
+  marks[i].age := 0;
+  if !EPOCHS then marks[i].count := lookups_in_flight(); end;
+end;
+
+-- Close the open epoch, so every lookup now in flight is older than the new marks
+procedure close_epoch();
+begin
+  for k : Stage do
+    if is_lookup(stage[k]) then
+      assert stage[k].age < MARK_DEPTH "epoch age out of range";
+      stage[k].age := stage[k].age + 1;
+    end;
+  end;
+  for j : 0..BUFFER_PLACES-1 do
+    if j < buffer_count then
+      assert buffer[j].age < MARK_DEPTH "epoch age out of range";
+      buffer[j].age := buffer[j].age + 1;
+    end;
+  end;
+  for j : MarkIndex do
+    if j < mark_count then
+      if marks[j].recorded then
+        assert marks[j].age < MARK_DEPTH "epoch age out of range";
+        marks[j].age := marks[j].age + 1;
+      end;
+    end;
+  end;
+  if EPOCHS & OLDEST_EPOCH_FIRST then
+    assert oldest_age < MARK_DEPTH "epoch age out of range";
+    oldest_age := oldest_age + 1;
+  end;
+end;
+
+-- Miss at P4: join a live walk, take the fill of this cycle, or own a new walk
+procedure miss_enters_queue(o : Op; fill : DnMessage; before : array[Slot] of Entry);
 var owner : Slot;
 var found : boolean;
 var placed : boolean;
 begin
   found := false;
   for s : Slot do
-    if !found & (before[s].state = NeedWalk | before[s].state = Walking) & !before[s].stale
+    if !found & before[s].state = Owner & !before[s].stale
        & before[s].page = o.page & before[s].ctx = o.ctx then
       found := true;
       owner := s;
@@ -397,241 +376,138 @@ begin
   for n : Slot do
     if !placed & entries[n].state = Free then
       placed := true;
+      undefine entries[n];
       entries[n].page := o.page;
       entries[n].ctx := o.ctx;
       entries[n].id := o.id;
-      if found & fill_taken & fill.slot = owner & entries[owner].state = Filled & FORWARD_FILL then
+      if found & fill.kind = FillMessage & fill.slot = owner & entries[owner].state = Ready & FORWARD_FILL then
         cover "miss takes the fill of its cycle" true;
-        entries[n].state := Filled;
+        entries[n].state := Ready;
         entries[n].version := fill.version;
-      elsif found & entries[owner].state != Filled & entries[owner].stale then
-        entries[n].state := NeedWalk;
-        entries[n].stale := false;
+        entries[n].install := false;
       elsif found then
         cover "miss joins a walk" true;
         entries[n].state := Joined;
         entries[n].owner := owner;
       else
-        entries[n].state := NeedWalk;
-        entries[n].stale := false;
+        make_owner(n);
       end;
     end;
   end;
   assert placed "miss finds the miss queue full";
 end;
 
--- Fill write slot: overwrite the same page and ctx, else an invalid way, else the victim
--- The tag and data rows are used as they stand. They equal the rows of the read slot one
--- cycle earlier, because fills are serialized and are the only writers of the RAMs.
-procedure install_way(o : Op; victim : Way);
-var w : Way;
-var found : boolean;
+-- Update the miss queue for a fill and for the entries an invalidation covers
+procedure update_miss_queue(fill : DnMessage; covered : array[Slot] of boolean);
+var deliver : boolean;
+var stale_fill : boolean;
+var s : Slot;
 begin
-  found := false;
-  for v : Way do
-    if !found & way_valid[v] & way_ctx[v] = o.ctx & way_page[v] = o.page then
-      found := true;
-      w := v;
+  stale_fill := false;
+  if fill.kind = FillMessage then
+    s := fill.slot;
+    if entries[s].state != Owner then
+      error "fill that matches no waiting entry";
+    end;
+    if !entries[s].sent | entries[s].page != fill.page | entries[s].ctx != fill.ctx then
+      error "fill that matches no waiting entry";
+    end;
+    stale_fill := entries[s].stale;
+  end;
+  for n : Slot do
+    deliver := false;
+    if fill.kind = FillMessage & !stale_fill then
+      deliver := n = fill.slot | (entries[n].state = Joined & entries[n].owner = fill.slot);
+    end;
+    if (deliver | entries[n].state = Ready) & covered[n] & TAKE_AWAY then
+      cover "translation taken away before its replay" true;
+      make_owner(n);
+    elsif deliver then
+      assert entries[n].page = fill.page & entries[n].ctx = fill.ctx "joined entry takes a fill for another page";
+      entries[n].state := Ready;
+      entries[n].version := fill.version;
+      entries[n].install := n = fill.slot;
+      undefine entries[n].owner;
+      undefine entries[n].sent;
+      undefine entries[n].stale;
+    elsif stale_fill & n = fill.slot then
+      cover "fill of a stale walk" true;
+      entries[n].sent := false;
+      entries[n].stale := false;
+    elsif covered[n] & entries[n].state = Owner then
+      if entries[n].sent then entries[n].stale := true; end;
     end;
   end;
-  for v : Way do
-    if !found & !way_valid[v] then
-      found := true;
-      w := v;
-    end;
-  end;
-  cover "fill overwrites its own page" found & way_valid[w] & way_page[w] = o.page & way_ctx[w] = o.ctx;
-  if !found then
-    cover "fill replaces a victim" true;
-    w := victim;
-  end;
-  way_valid[w] := true;
-  way_ctx[w] := o.ctx;
-  way_page[w] := o.page;
-  way_version[w] := o.version;
 end;
 
--- One rising edge of clk
-
-procedure clock_edge(rsp_ready : boolean; miss_ready : boolean; victim : Way);
-var dn_take : boolean;
-var req_take : boolean;
-var fill_taken : boolean;
-var fill : DnMessage;
-var before : array[Slot] of Entry;
-var leaving : Op;
-var entering : Op;
-var freed_places : Places;
-var used : Places;
-var clears : array[Way] of boolean;
-var set_way : boolean;
-var found : boolean;
-var bypass : boolean;
-var n : 0..MISS_SLOTS;
-var hit_way : Way;
+-- Way for a fill at its read slot: its own page, else an invalid way, else the victim
+function install_way(o : Op; victim : Way) : Way;
 begin
-  dn_take := dn_valid & mark_count < MARK_DEPTH;
-  req_take := req_valid & req_ready;
-  freed_places := 0;
-  used := 0;
-  fill_taken := false;
-  undefine fill;
-  before := entries;
-
-  -- Pulse the head drain mark
-  if head_done() then pulse_done(); end;
-
-  -- Response transfer
-  if buffer_count > 0 & rsp_ready then
-    respond(buffer[0]);
-    lookup_leaves();
-    for i : 0..BUFFER_PLACES-1 do
-      if i + 1 < buffer_count then buffer[i] := buffer[i+1]; end;
+  for v : Way do
+    if way_valid[v] & way_ctx[v] = o.ctx & way_page[v] = o.page then
+      cover "fill overwrites its own page" true;
+      return v;
     end;
-    buffer_count := buffer_count - 1;
-    undefine buffer[buffer_count];
-    freed_places := freed_places + 1;
-  end;
-
-  -- Take the dn message
-  if dn_take then
-    switch dn.kind
-    case FillMessage:
-      take_fill(dn);
-      fill_taken := true;
-      fill := dn;
-      walks[dn.slot].pending := false;
-      undefine walks[dn.slot].page;
-      undefine walks[dn.slot].ctx;
-      undefine walks[dn.slot].version;
-    case InvMessage:
-      take_invalidation(dn);
-    case TableMessage:
-      assert mark_count < MARK_DEPTH "drain mark FIFO overflow";
-      undefine marks[mark_count];
-      marks[mark_count].kind := TableMark;
-      marks[mark_count].state := Waiting;
-      mark_count := mark_count + 1;
-    end;
-    dn_valid := false;
-    undefine dn;
-  end;
-
-  -- P4 leaves: response into the buffer, or miss into the queue
-  leaving := stage[4];
-  if leaving.kind = Replay | (leaving.kind = Lookup & leaving.hit) then
-    assert buffer_count < BUFFER_PLACES "output buffer overflow";
-    buffer[buffer_count] := leaving;
-    buffer[buffer_count].kind := Lookup;
-    buffer_count := buffer_count + 1;
-  elsif leaving.kind = Lookup then
-    miss_enters_queue(leaving, fill_taken, fill, before);
-    lookup_leaves();
-    freed_places := freed_places + 1;
-  end;
-  clear_op(stage[4]);
-
-  -- P1 lookup reads the set and the tables
-  if stage[1].kind = Lookup then
-    found := false;
-    for v : Way do
-      if !found & way_valid[v] & way_ctx[v] = stage[1].ctx & way_page[v] = stage[1].page then
-        found := true;
-        hit_way := v;
-      end;
-    end;
-    stage[1].hit := found;
-    cover "hit on an entry that a pending invalidation covers"
-      found & exists i : 0..MARK_DEPTH-1 do
-        i < mark_count & marks[i].kind != TableMark & marks[i].state != Effective
-        & covers(marks[i].kind, marks[i].page, marks[i].ctx, stage[1].page, stage[1].ctx) end;
-    if found then
-      stage[1].version := way_version[hit_way];
-      stage[1].table := table_version;
-    end;
-  elsif stage[1].kind = Replay then
-    stage[1].table := table_version;
-  end;
-
-  -- Valid flop updates: the write slot sets, invalidations clear, clear wins
-  for v : Way do clears[v] := false; end;
-  set_way := false;
-  if stage[1].kind = FillWrite then
-    install_way(stage[1], victim);
-    set_way := true;
-  end;
-  if stage[1].kind = ScopeInv then
-    for v : Way do
-      if way_valid[v] & (stage[1].all | way_ctx[v] = stage[1].ctx) then clears[v] := true; end;
-    end;
-    mark_takes_effect(granted_mark());
-  end;
-  if stage[2].kind = PageInv then
-    for v : Way do
-      if way_valid[v] & way_ctx[v] = stage[2].ctx & way_page[v] = stage[2].page then clears[v] := true; end;
-    end;
-    mark_takes_effect(granted_mark());
   end;
   for v : Way do
-    if clears[v] then
-      way_valid[v] := false;
-      undefine way_ctx[v];
-      undefine way_page[v];
-      undefine way_version[v];
-    end;
+    if !way_valid[v] then return v; end;
   end;
+  cover "fill replaces a victim" true;
+  return victim;
+end;
 
-  -- Table write takes effect once every earlier mark has
-  for i : 0..MARK_DEPTH-1 do
-    if i < mark_count then
-      if marks[i].kind = TableMark & marks[i].state = Waiting & effective_marks() = i then
-        table_version := tables_issued;
-        mark_takes_effect(i);
-      end;
-    end;
+function victim_matters() : boolean;
+begin
+  if stage[1].kind != FillRead then return false; end;
+  for v : Way do
+    if !way_valid[v] then return false; end;
+    if way_ctx[v] = stage[1].ctx & way_page[v] = stage[1].page then return false; end;
   end;
+  return true;
+end;
 
-  -- Advance P1 to P4
-  stage[4] := stage[3];
-  stage[3] := stage[2];
-  if stage[1].kind = Lookup | stage[1].kind = Replay | stage[1].kind = PageInv then
-    stage[2] := stage[1];
-  else
-    clear_op(stage[2]);
+-- Slot arbiter: fill write, fill read, page invalidation, replay, new request
+procedure arbitrate();
+var entering : Op;
+var blocked : boolean;
+var page_busy : boolean;
+var found : boolean;
+var install_ready : boolean;
+var replay_ready : boolean;
+begin
+  clear_op(entering);
+  page_busy := page_waiting;
+  for k := 2 to 4 do
+    if stage[k].kind = PageInv then page_busy := true; end;
   end;
-  if stage[3].kind = PageInv then clear_op(stage[3]); end;
+  blocked := HOLD_INSTALLS & (dn_q.kind = InvMessage | page_busy);
+  install_ready := exists s : Slot do entries[s].state = Ready & entries[s].install end;
+  replay_ready := exists s : Slot do entries[s].state = Ready & !entries[s].install end;
+  cover "install waits for a page invalidation" install_ready & page_busy & HOLD_INSTALLS;
 
-  -- P0 slot arbiter: fill write, fill read, invalidation, replay, new request
-  undefine entering;
-  entering.kind := Bubble;
-  bypass := false;
   if stage[1].kind = FillRead then
     entering := stage[1];
     entering.kind := FillWrite;
-  elsif install_count > 0 & (INSTALLS_FIRST | !invalidation_waits()) then
-    entering.kind := FillRead;
-    entering.page := installs[0].page;
-    entering.ctx := installs[0].ctx;
-    entering.version := installs[0].version;
-    for i : 0..MISS_SLOTS-1 do
-      if i + 1 < install_count then installs[i] := installs[i+1]; end;
-    end;
-    install_count := install_count - 1;
-    undefine installs[install_count];
-  elsif invalidation_waits() then
-    if marks[effective_marks()].kind = PageMark then
-      entering.kind := PageInv;
-      entering.page := marks[effective_marks()].page;
-    else
-      entering.kind := ScopeInv;
-      entering.all := marks[effective_marks()].kind = AllMark;
-    end;
-    entering.ctx := marks[effective_marks()].ctx;
-    marks[effective_marks()].state := Granted;
-  elsif credits > 0 & exists s : Slot do entries[s].state = Filled end then
+  elsif install_ready & !blocked then
     found := false;
     for s : Slot do
-      if !found & entries[s].state = Filled then
+      if !found & entries[s].state = Ready & entries[s].install then
+        found := true;
+        entering.kind := FillRead;
+        entering.page := entries[s].page;
+        entering.ctx := entries[s].ctx;
+        entering.version := entries[s].version;
+        entries[s].install := false;
+      end;
+    end;
+  elsif page_waiting then
+    entering := page_op;
+    page_waiting := false;
+    clear_op(page_op);
+  elsif credits > 0 & replay_ready then
+    found := false;
+    for s : Slot do
+      if !found & entries[s].state = Ready & !entries[s].install then
         found := true;
         entering.kind := Replay;
         entering.page := entries[s].page;
@@ -642,72 +518,326 @@ begin
         free_entry(s);
       end;
     end;
-  elsif credits > 0 & (skid_count > 0 | req_take) then
+  elsif credits > 0 & !replay_ready & skid_count > 0 then
     entering.kind := Lookup;
-    if skid_count > 0 then
-      entering.page := skid[0].page;
-      entering.ctx := skid[0].ctx;
-      entering.id := skid[0].id;
-      for i : 0..SKID_PLACES-1 do
-        if i + 1 < skid_count then skid[i] := skid[i+1]; end;
-      end;
-      skid_count := skid_count - 1;
-      undefine skid[skid_count];
-    else
-      entering.page := req.page;
-      entering.ctx := req.ctx;
-      entering.id := req.id;
-      bypass := true;
+    entering.page := skid[0].page;
+    entering.ctx := skid[0].ctx;
+    entering.id := skid[0].id;
+    for i : 0..SKID_PLACES-1 do
+      if i + 1 < skid_count then skid[i] := skid[i+1]; end;
     end;
+    skid_count := skid_count - 1;
+    undefine skid[skid_count];
   end;
-  if entering.kind = Lookup | entering.kind = Replay then
-    entering.epoch := epoch;
-    entering.behind := 0;
-    used := 1;
-  end;
-  if entering.kind = ScopeInv & isundefined(entering.all) then entering.all := false; end;
-  stage[1] := entering;
 
-  -- Request skid
-  if req_take then
-    if !bypass then
-      assert skid_count < SKID_PLACES "request skid overflow";
-      skid[skid_count] := req;
-      skid_count := skid_count + 1;
+  -- The RTL holds a page invalidation for one cycle only
+  assert !HOLD_INSTALLS | !page_waiting "page invalidation without a slot in the cycle after its dn transfer";
+
+  if is_lookup(entering) then
+    entering.age := 0;
+    credits := credits - 1;
+  end;
+  stage[1] := entering;
+end;
+
+-- One rising edge of clk
+
+procedure clock_edge(rsp_ready : boolean; miss_ready : boolean; victim : Way);
+var dn_take : boolean;
+var req_take : boolean;
+var message : DnMessage;
+var p4 : Op;
+var before : array[Slot] of Entry;
+var advance : boolean;
+var drain : array[MarkIndex] of boolean;
+var head_done : boolean;
+var response_taken : boolean;
+var miss_return : boolean;
+var scope_clear : boolean;
+var covered : array[Slot] of boolean;
+var page_clear : array[Way] of boolean;
+var clears : boolean;
+var install_covered : boolean;
+var record_now : boolean;
+var found : boolean;
+var walk_pick : boolean;
+var pick : Slot;
+var n : 0..4;
+begin
+  -- Sample the registers of this cycle
+  message := dn_q;
+  p4 := stage[4];
+  before := entries;
+  dn_take := dn_valid & mark_count < MARK_DEPTH;
+  req_take := req_valid & req_ready;
+  response_taken := false;
+  miss_return := false;
+  scope_clear := message.kind = InvMessage;
+  if scope_clear then scope_clear := message.scope != PageScope; end;
+
+  -- Retire the oldest epoch once no lookup carries it
+  advance := EPOCHS & OLDEST_EPOCH_FIRST & oldest_age > 0 & !age_in_flight(oldest_age);
+  for i : MarkIndex do
+    drain[i] := false;
+    if i < mark_count then
+      if marks[i].recorded & !marks[i].drained then
+        if OLDEST_EPOCH_FIRST then
+          drain[i] := advance & marks[i].age = oldest_age;
+        else
+          drain[i] := !age_in_flight(marks[i].age);
+        end;
+      end;
     end;
+  end;
+  head_done := false;
+  if mark_count > 0 then
+    if marks[0].recorded then
+      if EPOCHS then head_done := marks[0].drained; else head_done := marks[0].count = 0; end;
+    end;
+  end;
+
+  -- P1 reads the valid flops, the rows and the tables of this cycle
+  switch stage[1].kind
+  case Lookup:
+    found := false;
+    for v : Way do
+      if !found & way_valid[v] & way_ctx[v] = stage[1].ctx & way_page[v] = stage[1].page then
+        found := true;
+        stage[1].version := way_version[v];
+      end;
+    end;
+    stage[1].hit := found;
+    stage[1].table := table_version;
+    cover "hit on an entry that a pending invalidation covers"
+      found & exists i : MarkIndex do
+        i < mark_count & !marks[i].recorded & mark_covers(marks[i], stage[1].page, stage[1].ctx) end;
+  case Replay:
+    stage[1].table := table_version;
+  case PageInv:
+    found := false;
+    for v : Way do
+      if !found & way_valid[v] & way_ctx[v] = stage[1].ctx & way_page[v] = stage[1].page then
+        found := true;
+        stage[1].way := v;
+      end;
+    end;
+    stage[1].hit := found;
+  case FillRead:
+    stage[1].way := install_way(stage[1], victim);
+  end;
+
+  -- Response transfer
+  if buffer_count > 0 & rsp_ready then
+    respond(buffer[0]);
+    lookup_leaves();
+    for i : 0..BUFFER_PLACES-1 do
+      if i + 1 < buffer_count then buffer[i] := buffer[i+1]; end;
+    end;
+    buffer_count := buffer_count - 1;
+    undefine buffer[buffer_count];
+    response_taken := true;
+  end;
+
+  -- Miss queue: fill of this cycle, stale walks, translations taken away
+  for s : Slot do
+    covered[s] := false;
+    if entries[s].state != Free then
+      if scope_clear then
+        covered[s] := message_covers(message, entries[s].page, entries[s].ctx);
+      end;
+      if p4.kind = PageInv then
+        covered[s] := covered[s] | (p4.page = entries[s].page & p4.ctx = entries[s].ctx);
+      end;
+    end;
+  end;
+  if message.kind = FillMessage | scope_clear | p4.kind = PageInv then
+    update_miss_queue(message, covered);
+  end;
+
+  -- P4 leaves: response into the buffer, miss into the queue
+  if p4.kind = Replay | (p4.kind = Lookup & p4.hit) then
+    assert buffer_count < BUFFER_PLACES "output buffer overflow";
+    buffer[buffer_count] := p4;
+    buffer[buffer_count].kind := Lookup;
+    buffer_count := buffer_count + 1;
+  elsif p4.kind = Lookup then
+    miss_enters_queue(p4, message, before);
+    lookup_leaves();
+    miss_return := true;
+  end;
+  clear_op(stage[4]);
+
+  -- Valid flops: scope clear of this cycle, page clear at the end of P3, write slot
+  for v : Way do
+    page_clear[v] := false;
+    if stage[3].kind = PageInv & stage[3].hit then page_clear[v] := stage[3].way = v; end;
+  end;
+  install_covered := false;
+  if stage[1].kind = FillWrite & scope_clear then
+    cover "scope clear in the write slot of a fill" true;
+    install_covered := message_covers(message, stage[1].page, stage[1].ctx);
+  end;
+  for v : Way do
+    clears := page_clear[v];
+    if scope_clear & way_valid[v] then
+      clears := clears | message_covers(message, way_page[v], way_ctx[v]);
+    end;
+    if stage[1].kind = FillWrite & v = stage[1].way then
+      if CLEAR_BY_OLD_CONTEXT then
+        -- The clear compares the context the way held before the write, and a
+        -- dropped install leaves the valid flop as it was.
+        if clears then
+          clear_way(v);
+        elsif !install_covered | way_valid[v] then
+          set_way(v, stage[1]);
+        else
+          clear_way(v);
+        end;
+      elsif install_covered then
+        clear_way(v);
+      else
+        set_way(v, stage[1]);
+      end;
+      assert !CHECK_INSTALLS | install_covered | way_valid[v] "install of a fill that no invalidation covers is lost";
+    elsif clears then
+      clear_way(v);
+    end;
+  end;
+
+  -- Table write of this cycle
+  if message.kind = TableMessage then
+    table_version := tables_issued;
+  end;
+
+  -- Record the marks of operations that take effect at this edge
+  record_now := false;
+  if message.kind = TableMessage | scope_clear then
+    found := false;
+    for i : MarkIndex do
+      if !found & i < mark_count then
+        if !marks[i].recorded & marks[i].kind != PageMark then
+          found := true;
+          record_mark(i);
+          record_now := true;
+        end;
+      end;
+    end;
+    assert found "operation without a drain mark";
+  end;
+  if p4.kind = PageInv then
+    found := false;
+    for i : MarkIndex do
+      if !found & i < mark_count then
+        if !marks[i].recorded & marks[i].kind = PageMark then
+          found := true;
+          record_mark(i);
+          record_now := true;
+        end;
+      end;
+    end;
+    assert found "page invalidation without a drain mark";
+  end;
+  if record_now then close_epoch(); end;
+  for i : MarkIndex do
+    if drain[i] then marks[i].drained := true; end;
+  end;
+  if advance then oldest_age := oldest_age - 1; end;
+
+  -- Pulse the head mark; the pulse is seen after the departures of this edge
+  if head_done then pulse_done(); end;
+
+  -- Take the dn message and allocate its drain mark
+  undefine dn_q;
+  dn_q.kind := NoMessage;
+  if dn_take then
+    dn_q := dn;
+    if dn.kind = InvMessage | dn.kind = TableMessage then
+      assert mark_count < MARK_DEPTH "drain mark FIFO overflow";
+      undefine marks[mark_count];
+      marks[mark_count].recorded := false;
+      marks[mark_count].drained := false;
+      if dn.kind = TableMessage then
+        marks[mark_count].kind := TableMark;
+      else
+        marks[mark_count].kind := mark_kind(dn.scope);
+        marks[mark_count].ctx := dn.ctx;
+        marks[mark_count].page := dn.page;
+        marks[mark_count].frees := dn.version;
+      end;
+      mark_count := mark_count + 1;
+    end;
+    dn_valid := false;
+    undefine dn;
+  end;
+
+  -- Hold a page invalidation for its slot in the next cycle
+  if message.kind = InvMessage & !scope_clear then
+    assert !page_waiting "two page invalidations waiting for a slot";
+    page_waiting := true;
+    clear_op(page_op);
+    page_op.kind := PageInv;
+    page_op.page := message.page;
+    page_op.ctx := message.ctx;
+  end;
+
+  -- Advance P1 to P4
+  stage[4] := stage[3];
+  stage[3] := stage[2];
+  if is_lookup(stage[1]) | stage[1].kind = PageInv then
+    stage[2] := stage[1];
+  else
+    clear_op(stage[2]);
+  end;
+
+  -- Request skid; req_ready also needs a place after the push
+  if req_take then
+    assert skid_count < SKID_PLACES "request skid overflow";
+    skid[skid_count] := req;
+    skid_count := skid_count + 1;
     req_valid := false;
     undefine req;
   end;
+  req_ready := skid_count < SKID_PLACES;
 
-  -- Walk request to the column node
-  if miss_presented & miss_ready then
-    entries[miss_slot].state := Walking;
+  -- Return credits: one cycle late for a response, at once for a miss
+  if credit_return then credits := credits + 1; end;
+  if miss_return then credits := credits + 1; end;
+  credit_return := response_taken;
+
+  -- Arbitrate the slot of the next cycle
+  arbitrate();
+
+  -- Walk request register: sent when loaded, owned by the walker when taken
+  walk_pick := false;
+  for s : Slot do
+    if !walk_pick & before[s].state = Owner then
+      if !before[s].sent then
+        walk_pick := true;
+        pick := s;
+      end;
+    end;
+  end;
+  if miss_valid & miss_ready then
     walks[miss_slot].pending := true;
     walks[miss_slot].page := entries[miss_slot].page;
     walks[miss_slot].ctx := entries[miss_slot].ctx;
     walks[miss_slot].version := versions[entries[miss_slot].page][entries[miss_slot].ctx];
-    miss_presented := false;
+    miss_valid := false;
     undefine miss_slot;
   end;
-  if !miss_presented then
-    for s : Slot do
-      if !miss_presented & entries[s].state = NeedWalk then
-        miss_presented := true;
-        miss_slot := s;
-      end;
-    end;
+  if !miss_valid & walk_pick then
+    assert entries[pick].state = Owner "walk request for an entry that owns no walk";
+    entries[pick].sent := true;
+    miss_valid := true;
+    miss_slot := pick;
   end;
-
-  -- Registered credit return
-  credits := credits - used + credit_return;
-  credit_return := freed_places;
 
   -- req_ready keeps one miss-queue entry for every lookup that can be ahead
   n := 0;
   for k : Stage do
     if stage[k].kind = Lookup then n := n + 1; end;
   end;
-  req_ready := skid_count < SKID_PLACES & free_entries() > skid_count + n;
+  req_ready := req_ready & free_entries() > skid_count + n;
 end;
 
 startstate "reset"
@@ -719,24 +849,21 @@ begin
   skid_count := 0;
   req_ready := true;
   credits := BUFFER_PLACES;
-  credit_return := 0;
+  credit_return := false;
+  page_waiting := false;
+  clear_op(page_op);
   for k : Stage do clear_op(stage[k]); end;
   undefine buffer;
   buffer_count := 0;
-  for v : Way do
-    way_valid[v] := false;
-    undefine way_ctx[v];
-    undefine way_page[v];
-    undefine way_version[v];
-  end;
+  for v : Way do clear_way(v); end;
   for s : Slot do free_entry(s); end;
-  undefine installs;
-  install_count := 0;
-  miss_presented := false;
+  miss_valid := false;
   undefine miss_slot;
+  undefine dn_q;
+  dn_q.kind := NoMessage;
   undefine marks;
   mark_count := 0;
-  epoch := 0;
+  oldest_age := 0;
   dn_valid := false;
   undefine dn;
   for s : Slot do
@@ -756,11 +883,11 @@ begin
   inv_outstanding := 0;
 end;
 
--- Clock with the port's inputs of that cycle
+-- Clock with the port's inputs of that cycle; an input that cannot matter stays 0
 
 ruleset rsp_ready : boolean; miss_ready : boolean; victim : Way do
   rule "clock"
-    true
+    (!rsp_ready | buffer_count > 0) & (!miss_ready | miss_valid) & (victim = 0 | victim_matters())
   ==>
   begin
     clock_edge(rsp_ready, miss_ready, victim);
@@ -796,15 +923,16 @@ ruleset s : Slot do
     dn.page := walks[s].page;
     dn.ctx := walks[s].ctx;
     dn.version := walks[s].version;
+    undefine walks[s];
     walks[s].pending := false;
   end;
 end;
 
 -- Software remaps a page and invalidates it
 
-ruleset p : Page; c : Context; scope : MarkKind do
+ruleset p : Page; c : Context; scope : Scope do
   rule "remap and invalidate"
-    !dn_valid & remaps_left > 0 & inv_outstanding < INV_LIMIT & scope != TableMark
+    !dn_valid & remaps_left > 0 & inv_outstanding < INV_LIMIT
   ==>
   begin
     remaps_left := remaps_left - 1;
@@ -839,5 +967,8 @@ invariant "no set holds two copies of one page and ctx"
     v = w | !way_valid[v] | !way_valid[w] | way_page[v] != way_page[w] | way_ctx[v] != way_ctx[w]
   end end;
 
-liveness "every request is answered"
-  !CHECK_LIVENESS | forall i : Id do !outstanding[i] end;
+invariant "dn_ready is high outside reset"
+  mark_count < MARK_DEPTH;
+
+liveness "every request is answered and every mark is done"
+  !CHECK_LIVENESS | (mark_count = 0 & forall i : Id do !outstanding[i] end);

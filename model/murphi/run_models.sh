@@ -19,18 +19,21 @@ done
 
 # name, model, constant overrides, expected outcome (pass, or the failure text)
 variants=(
-  "wc_safety|walker_channel|INV_LIMIT=2 MARK_DEPTH=4|pass"
-  "wc_liveness|walker_channel|INV_LIMIT=1 MARK_DEPTH=3 CHECK_LIVENESS=true|pass"
-  "wc_port1_stuck|walker_channel|INV_LIMIT=1 MARK_DEPTH=3 CREDITS=2 RSP1_STUCK=true CHECK_LIVENESS=true|pass"
-  "wc_marks_as_written|walker_channel|INV_LIMIT=2 MARK_DEPTH=3|dn_ready is high outside reset"
-  "wc_port1_stuck_marks_as_written|walker_channel|INV_LIMIT=1 MARK_DEPTH=2 CREDITS=2 RSP1_STUCK=true CHECK_DN_READY=false CHECK_LIVENESS=true|deadlock"
+  "wc_safety|walker_channel|INV_LIMIT=2|pass"
+  "wc_liveness|walker_channel|INV_LIMIT=1 CHECK_LIVENESS=true|pass"
+  "wc_port1_stuck|walker_channel|INV_LIMIT=1 CREDITS=2 RSP1_STUCK=true CHECK_LIVENESS=true|pass"
+  "wc_naive_no_spare|walker_channel|INV_LIMIT=2 SPARE_PLACES=0|dn_ready is high outside reset"
+  "wc_port1_stuck_naive_no_spare|walker_channel|INV_LIMIT=1 SPARE_PLACES=0 CREDITS=2 RSP1_STUCK=true CHECK_DN_READY=false CHECK_LIVENESS=true|deadlock"
   "wc_naive_no_stale|walker_channel|STALE_MARKING=false|acknowledgment while a lookup with a covered translation is unanswered"
   "pp_safety|port_pipeline||pass"
-  "pp_liveness|port_pipeline|TABLE_WRITES=0 CHECK_LIVENESS=true|pass"
+  "pp_liveness|port_pipeline|CHECK_LIVENESS=true|pass"
+  "pp_two_invalidations|port_pipeline|INV_LIMIT=2 REMAPS=2 TABLE_WRITES=0 WAYS=1|pass"
+  "pp_naive_clear_by_old_context|port_pipeline|CHECK_INSTALLS=false CLEAR_BY_OLD_CONTEXT=true|answer with a translation whose invalidate_done has been given"
   "pp_naive_take_away|port_pipeline|TAKE_AWAY=false|answer with a translation whose invalidate_done has been given"
   "pp_naive_epochs|port_pipeline|EPOCHS=false|done pulse while a lookup that entered before it is unanswered"
+  "pp_naive_own_epoch|port_pipeline|OLDEST_EPOCH_FIRST=false|done pulse while a lookup that entered before it is unanswered"
   "pp_naive_forward|port_pipeline|FORWARD_FILL=false|joined entry takes a fill for another page"
-  "pp_naive_inv_before_install|port_pipeline|INSTALLS_FIRST=false|answer with a translation whose invalidate_done has been given"
+  "pp_naive_hold_installs|port_pipeline|HOLD_INSTALLS=false|answer with a translation whose invalidate_done has been given"
 )
 
 only=${1:-}
@@ -88,7 +91,11 @@ for entry in "${variants[@]}"; do
     if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
       result=pass
     else
-      result="FAIL ($(grep -m1 -E 'failed|deadlock|not hit|error' "$log" | sed 's/^[[:space:]]*//'))"
+      reason=$(grep -m1 -A2 'error trace for the error' "$log" | tail -1 | sed 's/^[[:space:]]*//')
+      if [ -z "$reason" ]; then
+        reason=$(grep -m1 -E 'not hit|error' "$log" | sed 's/^[[:space:]]*//')
+      fi
+      result="FAIL (${reason:-no result in the log})"
     fi
   else
     if [ $status -ne 0 ] && grep -q 'error(s) found' "$log" && grep -m1 -A2 'error trace for the error' "$log" | grep -qF "$expected"; then
@@ -103,6 +110,11 @@ for entry in "${variants[@]}"; do
   echo "   $result, $states states, $seconds s, log $log"
   summary+=("$(printf '%-34s %-28s %12s states %5s s' "$name" "${result%% (*}" "$states" "$seconds")")
 done
+
+if [ ${#summary[@]} -eq 0 ] && [ $failures -eq 0 ]; then
+  echo "FAIL: no variant named $only"
+  exit 1
+fi
 
 echo "== summary"
 for line in "${summary[@]}"; do

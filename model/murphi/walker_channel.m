@@ -6,7 +6,9 @@ const
   PORT0_SLOTS : 1;
   CREDITS : 1;
   INV_LIMIT : 2;
-  MARK_DEPTH : 4;
+  SPARE_PLACES : 1;
+  -- one mark per unacknowledged invalidation, one for the table write, spare places
+  MARK_DEPTH : INV_LIMIT + 1 + SPARE_PLACES;
   QUEUE_DEPTH : 1;
   WALKER_WALKS : 2;
   REMAPS : 2;

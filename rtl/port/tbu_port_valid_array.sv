@@ -39,7 +39,8 @@ module tbu_port_valid_array (
   // Drop an install that a clear of the same cycle covers, so the clear wins
   assign install_kept = install & ~(scope_clear & (scope_all | (install_ctx == scope_ctx)));
 
-  // Update valid bits
+  // Update valid bits. The written way follows the install alone, because a
+  // scope clear in the write slot compares the way's old context, not the new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 64; s++) begin
@@ -48,12 +49,13 @@ module tbu_port_valid_array (
     end else begin
       for (int s = 0; s < 64; s++) begin
         for (int w = 0; w < 4; w++) begin
-          if (clear_all
-              || (scope_clear && (scope_all || (ctx[s][6*w +: 6] == scope_ctx)))
-              || (page_clear && (page_set == 6'(s)) && page_way[w])) begin
+          if (clear_all) begin
             valid[s][w] <= 1'b0;
-          end else if (install_kept && (install_set == 6'(s)) && install_way[w]) begin
-            valid[s][w] <= 1'b1;
+          end else if (install && (install_set == 6'(s)) && install_way[w]) begin
+            valid[s][w] <= install_kept;
+          end else if ((scope_clear && (scope_all || (ctx[s][6*w +: 6] == scope_ctx)))
+                       || (page_clear && (page_set == 6'(s)) && page_way[w])) begin
+            valid[s][w] <= 1'b0;
           end
         end
       end
