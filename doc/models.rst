@@ -9,7 +9,7 @@ configuration in which requests meet on one page, one set or one resource.
 You run them with::
 
    model/murphi/run_models.sh                # every variant
-   model/murphi/run_models.sh pp_corrected   # one variant
+   model/murphi/run_models.sh pp_safety      # one variant
 
 The script needs the ``rumur`` package. For each variant it sets the model's constants,
 translates the model with ``rumur --threads 2``, compiles the verifier with
@@ -186,7 +186,7 @@ Properties:
 * a joined miss takes only the fill of its own page and ctx;
 * ``dn_ready`` never falls, the page invalidation always gets the slot after its ``dn``
   cycle, and the skid, output buffer and miss queue never overflow;
-* no deadlock, and (``pp_corrected``) from every state every request can be answered and
+* no deadlock, and (``pp_liveness``) from every state every request can be answered and
   every mark can pulse.
 
 Covers check that the runs reach: a hit on an entry that an invalidation not yet recorded
@@ -207,9 +207,11 @@ and no table write, and only one way, to stay within the time limit.
 Results
 -------
 
-Run of ``model/murphi/run_models.sh`` on 2 threads, Rumur v2025.02.02 (total 10 min 9 s, of
-which about 100 s go to translating and compiling the verifiers). State counts of failing
-runs change slightly from run to run, because two threads search.
+Run of ``model/murphi/run_models.sh`` on 2 threads, Rumur v2025.02.02, on the partition RTL
+with the corrected valid-flop rule (about 11 minutes in all, of which about 100 s go to
+translating and compiling the verifiers). The script ended with "every variant gave the
+expected result". State counts of failing runs change slightly from run to run, because
+two threads search.
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +225,12 @@ runs change slightly from run to run, because two threads search.
      - ``INV_LIMIT`` 2
      - pass
      - 16,744,396
-     - 139 s
+     - 147 s
    * - ``wc_liveness``
      - ``INV_LIMIT`` 1, liveness
      - pass
      - 3,041,646
-     - 63 s
+     - 68 s
    * - ``wc_port1_stuck``
      - as ``wc_liveness``, ``CREDITS`` 2, port 1 never takes a response
      - pass
@@ -237,74 +239,73 @@ runs change slightly from run to run, because two threads search.
    * - ``wc_naive_no_spare``
      - ``INV_LIMIT`` 2, ``SPARE_PLACES`` 0
      - fails as expected: ``dn_ready`` falls
-     - 42,629
-     - 0 s
+     - 14,296
+     - 1 s
    * - ``wc_port1_stuck_naive_no_spare``
      - as ``wc_port1_stuck``, ``SPARE_PLACES`` 0
      - fails as expected: deadlock
-     - 1,676,134
+     - 1,414,335
      - 11 s
    * - ``wc_naive_no_stale``
      - walks are never marked stale
      - fails as expected: acknowledgment with a freed translation in flight
-     - 15,894
-     - 0 s
+     - 203,362
+     - 1 s
    * - ``pp_safety``
      - pipeline as built
-     - **FAIL**: install lost
-     - 449,911
-     - 4 s
-   * - ``pp_safety_answers``
-     - as built, without the install property
-     - **FAIL**: answer after ``invalidate_done``
-     - 775,495
-     - 6 s
-   * - ``pp_corrected``
-     - corrected valid flops, liveness
      - pass
      - 3,154,447
-     - 161 s
+     - 33 s
+   * - ``pp_liveness``
+     - as built, liveness
+     - pass
+     - 3,154,447
+     - 170 s
    * - ``pp_two_invalidations``
-     - corrected, ``INV_LIMIT`` 2, ``REMAPS`` 2, ``TABLE_WRITES`` 0, ``WAYS`` 1
+     - ``INV_LIMIT`` 2, ``REMAPS`` 2, ``TABLE_WRITES`` 0, ``WAYS`` 1
      - pass
      - 4,870,884
-     - 45 s
+     - 46 s
+   * - ``pp_naive_clear_by_old_context``
+     - a clear in a write slot compares the way's old context
+     - fails as expected: answer after ``invalidate_done``
+     - 569,164
+     - 4 s
    * - ``pp_naive_take_away``
      - an invalidation leaves returned translations in place
      - fails as expected: answer after ``invalidate_done``
-     - 285,767
+     - 281,474
      - 2 s
    * - ``pp_naive_epochs``
      - marks count every leaving lookup
      - fails as expected: done pulse with an older lookup unanswered
-     - 14,242
+     - 11,529
      - 0 s
    * - ``pp_naive_own_epoch``
      - a mark drains when its own epoch is empty
      - fails as expected: done pulse with an older lookup unanswered
-     - 251,788
+     - 261,510
      - 2 s
    * - ``pp_naive_forward``
      - no fill forwarding into the P4 join compare
      - fails as expected: joined miss takes another page's fill
-     - 81,883
+     - 145,801
      - 1 s
    * - ``pp_naive_hold_installs``
      - installs are never held back for an invalidation
      - fails as expected: answer after ``invalidate_done``
-     - 341,138
-     - 3 s
+     - 325,871
+     - 2 s
 
-The two ``pp_safety`` variants are expected to pass and fail on the RTL as built, so the
-script exits with status 1 until ``tbu_port_valid_array`` is changed. Once it is, you set
-``CLEAR_BY_OLD_CONTEXT`` to false in the model and drop ``pp_corrected`` in favour of a
-liveness run of ``pp_safety``. The naive variants already start from the corrected rule.
+Before the valid-flop rule was corrected, ``pp_safety`` failed with a lost install (449,911
+states) and, without the install property, with an answer after ``invalidate_done`` (775,495
+states). That rule is kept as ``pp_naive_clear_by_old_context``, which must fail.
 
 Counterexamples
 ---------------
 
-Context clear in a fill's write slot (``pp_safety_answers``, ``pp_safety``)
-  This is a fault of the RTL as built. Every way of the set is valid, the victim way holds a
+Context clear in a fill's write slot (``pp_naive_clear_by_old_context``)
+  This was a fault of the RTL, since corrected. Every way of the set is valid, the victim way holds a
   page of context 0, and another way holds a page of context 1. A walk for page X of context
   1 was accepted before software remapped X. Its fill is transferred on ``dn`` at edge T
   (cycle T follows edge T), and the owner sets its install bit. The read slot enters P1 in
@@ -415,7 +416,7 @@ consistent with the interface specification and is proposed for it.
 #. In the write slot of a fill, the valid flop of the written way must follow the install
    alone: it is set exactly when no clear of that cycle covers the installed page and
    context. The way's former context does not matter, because its old entry is overwritten.
-   The RTL as built does not do this (see the first counterexample).
+   The RTL follows this rule since the first counterexample was found.
 #. A page invalidation marks covered walks stale and takes translations away at P4. A fill
    that arrives between its ``dn`` transfer and its P4 is therefore taken away and walks
    again. "A fill that arrives after the invalidation installs normally" holds for fills
