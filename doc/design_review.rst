@@ -5,9 +5,14 @@ The implementation plan was reviewed against the customer's requirements before 
 work, and a second time later. Each review worked concrete cases through the plan, recomputed
 its budgets, and reported only faults that it could show with a failing case. No flow or
 simulation was run for either review. The plan and the interface specification were then
-fixed as the tables below say. The last column names the testbench run, model or flow run
-that covers each finding. A run is named as the testbench prints it, for example
-``tbu_port_tb +test=virus``.
+fixed as the tables below say. The protocol models later found two more faults, which the
+third table lists.
+
+The last column names the testbench run, model variant or flow run that covers each finding.
+A testbench run is named as ``tbu_port_tb +test=NAME`` for the partition bench and
+``khamsin_tbu_tb +test=NAME`` for the top bench. A model variant is named as the model script
+runs it (the document Protocol models, Results). A ``naive`` variant leaves the fix out and
+must fail with the named property.
 
 First review
 ------------
@@ -26,8 +31,8 @@ First review
        two lookups in five cycles, so eight ports reach 3.4 G lookups/s against 8.48.
      - serious
      - Six places and a registered credit return.
-     - ``tbu_port_tb +test=virus`` and ``khamsin_tbu_tb +test=virus`` with the throughput
-       goals; the virus runs also assert one response per cycle in steady state.
+     - ``tbu_port_tb +test=virus`` and ``khamsin_tbu_tb +test=virus``, which print the
+       throughput and fail on any cycle without a response in the steady window.
    * - 2
      - A walk covered by an invalidation still takes joiners. Miss A walks page X, X is
        remapped and invalidated, the acknowledgment goes out, and miss B to X joins the old
@@ -36,8 +41,9 @@ First review
      - A covered walk is stale. It takes no joiners, installs nothing and answers nobody,
        and its waiters walk again after its fill returns. The acknowledgment never waits for
        a walk.
-     - Walker-channel Murphi model with both orders of fill and invalidation; the page
-       invalidation case of ``tbu_port_tb +test=invalidate``.
+     - ``tbu_port_tb +test=invalidate`` (stale walk, stale fill behind the invalidation);
+       ``khamsin_tbu_tb +test=walks`` (page invalidation during an outstanding walk);
+       ``wc_safety``, ``wc_naive_no_stale``.
    * - 3
      - One drain pulse serves both the update sequencer and the invalidation distribution,
        so a table-write pulse is taken as an invalidation's while a hit on the invalidated
@@ -45,23 +51,31 @@ First review
      - serious
      - ``update_done`` and ``invalidate_done``, one pulse per message in ``dn`` order, from
        a FIFO of drain marks. ``dn_ready`` falls only when that FIFO is full.
-     - ``tbu_port_tb +test=table_write`` (overlapping table write and invalidation with
-       ``rsp_ready`` low); walker-channel Murphi model.
+     - ``tbu_port_tb +test=drain`` (table write and page invalidation overlapping in both
+       orders with ``rsp_ready`` low); ``khamsin_tbu_tb +test=drain`` (``TABLE`` write
+       overlapping an invalidation while port 0 holds); ``wc_safety``.
    * - 4
      - A miss that joins a walk in the cycle of its fill is orphaned, or is later answered
        with another page once the slot is reused.
      - serious
      - The fill is forwarded into the join compare at P4.
-     - Pipeline Murphi model; the fill-cycle miss of ``tbu_port_tb +test=miss_fill``.
+     - ``tbu_port_tb +test=fill`` (a second miss at every distance from the fill);
+       ``khamsin_tbu_tb +test=walks`` (misses meeting the fill at every offset);
+       ``pp_safety``, ``pp_naive_forward``.
    * - 5
      - A context invalidation lands between a fill's read and write slots, so the write sets
        valid for the old context and the next owner of the context hits the old
        translation.
      - serious
-     - Context and all-scope invalidations take a slot behind any pending write slot, and a
-       clear wins over a set in one cycle.
-     - Pipeline Murphi model; the context invalidation right behind a fill in
-       ``tbu_port_tb +test=invalidate``.
+     - Context and all-scope invalidations clear the valid flops directly, in the cycle after
+       their ``dn`` transfer. No read slot is granted in that cycle, so a clear never falls
+       between the read and write slots of one fill, and a waiting install that the clear
+       covers is cancelled. In a write slot the written way's valid flop follows the install
+       alone.
+     - ``tbu_port_tb +test=invalidate`` (context and all-scope invalidations right behind a
+       fill, then a new owner of the context); ``khamsin_tbu_tb +test=walks`` (context
+       invalidation 0 to 3 cycles behind a fill); ``pp_safety``,
+       ``pp_naive_hold_installs``, ``pp_naive_clear_by_old_context``.
    * - 6
      - A reset of ``rst_n`` alone strands the walker's fills. A fill held across the reset
        matches a new miss by port and slot alone and answers it with the old page, and an
@@ -69,8 +83,8 @@ First review
      - serious
      - Fills echo va[47:12] and ``ctx``, a fill that matches no waiting entry is dropped,
        and the walker's channel state resets with ``rst_n``.
-     - ``tbu_port_tb +test=reset`` and ``khamsin_tbu_tb +test=reset_clk``, each with a fill
-       held across the reset and an access in the first cycle after it.
+     - ``tbu_port_tb +test=reset`` and ``khamsin_tbu_tb +test=reset``, each with a fill held
+       across the reset and an access in the first cycle after it.
    * - 7
      - Walks and fault records share one output. With ``walk_req_ready`` low a fault storm
        either drops records that the overflow count never sees or stalls hits behind the
@@ -78,38 +92,44 @@ First review
      - serious
      - A separate ``fault`` output and column queue, and every dropped record counts into
        the log's overflow count.
-     - ``khamsin_tbu_tb +test=fault_storm`` on all eight ports with ``walk_req_ready`` low
-       and a full log; ``tbu_port_tb +test=fault_storm``.
+     - ``khamsin_tbu_tb +test=faults`` (storm on all eight ports with ``walk_req_ready`` low
+       and a full log, exact overflow count); ``tbu_port_tb +test=fault_storm``.
    * - 8
      - Only the column nodes are balanced to the partitions' clock latency. The hub at the
        root pulls the mean arrival about 130 ps early, so DMA inputs miss hold by about
        100 ps at SS and the hub's walker registers fail the clock check.
      - serious
      - Every top register on ``clk`` is balanced to the partitions' register latency.
-     - Flat timing at SS and FF and the top's clock and slack checks, which need the routed
-       top.
+     - Not run yet. It needs the top's clock tree and flat timing of the routed top at SS
+       and FF, with the top's clock and slack checks.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.
      - serious
-     - Both rails strapped on M8 and M9 at about 10 um over the whole block.
-     - The top's IR check with the bumps as sources and the flat IR script per partition,
-       which need the routed top.
+     - Both rails strapped on M8 and M9 at a pitch of 10 um over the whole block.
+     - Not run yet. It needs the routed top, for the top's IR check with the bumps as
+       sources and the flat IR script for each partition. The top grid is built and both
+       nets pass the connectivity check.
    * - 10
      - A 500 x 250 um outline lets a partition grow only to 116 x 119 um, 7% above the cell
        estimate, before MISS_DEPTH or timing-driven growth.
      - minor
-     - The outline is chosen after the first synthesis on the 50 um grid, 500 x 250 or
-       550 x 275 um. The cell ceiling stays at twice the estimate, because synthesis
-       settings alone move the count by half and MISS_DEPTH sets the size.
-     - First synthesis and placement of both levels, recorded in the run records.
+     - The outline is chosen after the first synthesis, on the 50 um grid. The cell ceiling
+       stays at twice the estimate, because synthesis settings alone move the count by half
+       and MISS_DEPTH sets the size.
+     - Done in the run records of the first synthesis and the placement. The first
+       synthesis at MISS_DEPTH 16 gave 36,735 cells. At MISS_DEPTH 8 the partition has
+       30,595 cells and a 121.608 x 121.500 um outline at 53.8% utilization, and it placed
+       with a WNS of -6.8 ps. The partition does not fit 116 x 119 um, so the top is
+       550 x 300 um, synthesized (16,784 cells) and floorplanned with its grid.
    * - 11
      - Forty-second benches, mutants at two levels and the partition flow would take about
        twice the 20 minutes of a CI run.
      - minor
      - Benches near 15 s, with function checks, partition flow and top synthesis side by
        side in CI.
-     - CI time, recorded in the run records.
+     - The CI entry point runs the four checks side by side. Its time is not yet recorded
+       in the run records.
 
 Lesser points of the first review, each fixed in the plan: four chains of at most 1,300 flops
 would not hold MISS_DEPTH 24, so the chains are balanced instead; the top's M7 landings differ
@@ -117,8 +137,9 @@ per copy, so the partition's IR analysis takes the sparsest; the walker pins nee
 M7 between p3 and p4; BIST started during traffic would answer waiting misses from BIST data,
 so BIST waits for the partition to be idle; a handshake flop reset on one side alone could
 give the other a false edge; the ring had no ready and accepted transfers in reset; a lookup
-that misses must leave the drain count when it enters the miss queue. At MISS_DEPTH 8 about six
-entries are held back for lookups in flight, so hits stop once a third walk is outstanding.
+that misses must leave the drain count when it enters the miss queue. The miss queue holds
+entries back for lookups in flight, five as built, so at MISS_DEPTH 8 requests stop while four
+or more wait for walks (``tbu_port_tb +test=queue_full``).
 
 Second review
 -------------
@@ -142,27 +163,27 @@ Second review
      - An invalidation takes away the stored translation of every covered miss-queue entry
        that has not entered P1 for its replay, including one taking a fill in that cycle,
        and those requests walk again.
-     - Directed case in ``tbu_port_tb +test=review``; pipeline Murphi model, which fails
-       without the fix.
+     - ``tbu_port_tb +test=case_a``; ``pp_safety``, ``pp_naive_take_away``.
    * - 2
      - Hit A has read the old S1 row and waits in the output buffer. A table write revokes
        the right and records a mark of one lookup. Request B then misses and enters the
        miss queue from P4, ahead of A, and satisfies the mark, so the update completes
        while A is still to be answered with the revoked right.
      - serious
-     - Lookups carry an epoch that advances at every mark, and a departure counts only
-       against marks it entered before.
-     - Directed case in ``tbu_port_tb +test=review``; pipeline Murphi model, which fails
-       without the fix.
+     - Lookups carry an epoch, which a recorded mark closes. Epochs retire in order, and a
+       mark drains only when its epoch has retired.
+     - ``tbu_port_tb +test=case_b``; ``pp_safety``, ``pp_naive_epochs``,
+       ``pp_naive_own_epoch``.
    * - 3
      - Port 0 holds ``rsp_ready`` low and the walker sends invalidations without limit. Port
        0's mark FIFO fills, ``dn_ready`` falls, and broadcasts back up until
        ``walk_fill_ready`` falls, so a fill for port 1 waits behind them.
      - serious
      - The walker keeps at most four invalidations unacknowledged, and every mark FIFO holds
-       five marks, the four invalidations plus the one table write of the update sequencer.
-     - Walker-channel Murphi model with one port's ``rsp_ready`` held low; the invalidation
-       run of ``khamsin_tbu_tb``.
+       six marks: the four invalidations, the one table write of the update sequencer and a
+       spare (see the third table).
+     - ``tbu_port_tb +test=drain`` (five operations taken while responses are held);
+       ``wc_port1_stuck``, ``wc_port1_stuck_naive_no_spare``.
    * - 4
      - A ring write A is taken by the ``clk`` side while port 0 holds ``rsp_ready`` low.
        ``ring_rst_n`` alone is pulsed, and write B is then sent. A finishes and its result
@@ -171,4 +192,39 @@ Second review
      - serious
      - After a ring reset the node answers ``busy`` to ``clk`` commands until the ``clk``
        side reports that it is idle, so the result of A is discarded there.
-     - ``khamsin_tbu_tb +test=reset_ring``.
+     - ``khamsin_tbu_tb +test=ring_reset``.
+
+Protocol model findings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 24 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The mark FIFO has one place for each operation that can be outstanding. With four
+       invalidations and one table write outstanding in one partition, its FIFO is full and
+       ``dn_ready`` falls although every unit keeps its limit. When that port holds
+       ``rsp_ready`` low, the marks stay, its column queue fills, and a fill for another
+       port waits behind on ``walk_fill``, so every port stops.
+     - serious
+     - Six places, one of them a spare, so the FIFO is never full in a system that keeps
+       the limits.
+     - ``wc_safety`` and ``wc_port1_stuck``; ``wc_naive_no_spare`` and
+       ``wc_port1_stuck_naive_no_spare`` fail as expected; ``tbu_port_tb +test=drain``.
+   * - 2
+     - A context invalidation takes effect in the cycle of a fill's write slot while the
+       victim way holds a page of another context. The clear drops the install but keeps
+       the way valid, because it compares the way's old context, while the way's ctx flop
+       and RAM rows take the new page. A later lookup hits the freed translation after
+       ``invalidate_done``. In the mirrored case an install that no clear covers is lost.
+     - serious
+     - In a write slot the written way's valid flop follows the install alone.
+     - ``pp_safety``, ``pp_liveness`` and ``pp_two_invalidations``;
+       ``pp_naive_clear_by_old_context`` fails as expected. No bench run yet builds the
+       full set with the exact two-cycle gap that the case needs.

@@ -9,15 +9,21 @@ delivered, without changing a pin or a strap.
 Placing the copies
 ------------------
 
-The block is a rectangle of 500 x 250 um, or 550 x 275 um if the first synthesis needed the
-larger outline (the implementation plan, Top floorplan). Place every copy in R0. All wide
-interfaces are then on the north edge, and the supply checkerboard lines up with the chip's.
+The block is a rectangle of 550 x 300 um (the implementation plan, Top floorplan). Place
+every copy in R0. All wide interfaces are then on the north edge, and the supply checkerboard
+lines up with the chip's.
 
 Bump sites lie at (25 + 50i, 25 + 50j) um from the block's origin, with VDD at (25, 25) um
-and the rails alternating as a checkerboard. Put each copy's origin 25 um west and 25 um south
-of a VDD bump of the chip's 50 um grid. Two copies' origins then differ by (50a, 50b) um with
-a + b even. A copy that is rotated or mirrored loses the pin order of the north edge, and one
-moved by an odd number of pitches puts VDD bumps on VSS sites.
+and the rails alternating as a checkerboard. The block has 11 x 6 sites, 33 for each rail.
+Put each copy's origin 25 um west and 25 um south of a VDD bump of the chip's 50 um grid. Two
+copies' origins then differ by (50a, 50b) um with a + b even. A copy that is rotated or
+mirrored loses the pin order of the north edge, and one moved by an odd number of pitches
+puts VDD bumps on VSS sites.
+
+Note that the width is an odd number of pitches (11) and the height an even number (6).
+Copies stacked north to south can abut. Copies side by side need their origins 600 um apart
+(a = 12), or a shift of one pitch north or south, because abutting them at 550 um (a = 11)
+puts the second copy's VDD sites on VSS bumps.
 
 Power
 -----
@@ -85,7 +91,22 @@ Each DMA port must keep these rules:
 * It resets its record of outstanding requests with the block's ``rst_n``, because requests
   in flight at that reset are never answered.
 
-While the ``clk`` domain is in reset, ``pN_req_ready`` and ``pN_rsp_valid`` are 0.
+The DMA ports follow ``rst_n`` with a fixed delay, in rising ``clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge, counted from the change of ``rst_n``
+   * - ``pN_req_ready`` and ``pN_rsp_valid`` fall
+     - third after the fall
+   * - first request accepted
+     - sixth after the rise
+
+A request accepted up to the edge at which ``pN_req_ready`` falls is lost with the reset and
+never answered. ``walk_req_valid`` and ``walk_fill_ready`` fall as soon as ``rst_n`` falls,
+and ``ring_in_ready`` and ``ring_out_valid`` as soon as ``ring_rst_n`` falls, without waiting
+for a clock edge.
 
 Register ring
 -------------
@@ -95,6 +116,13 @@ the next copy's ``ring_in``. A command with ``hop`` k is taken by the k-th node 
 reaches, counting from 0, and its response travels on around the ring to the sender. Both
 directions are valid/ready on ``ring_clk``, and neither accepts a transfer while its side is
 in reset. The interface specification (Register ring) gives the packet and the registers.
+
+A command that needs the ``clk`` domain is answered ``busy`` while that domain is in reset.
+One that a ``clk`` reset cuts short is also answered ``busy``, although it may have partly
+taken effect. A ``TABLE`` write answered that way may have reached some of the eight
+replicas, so software writes the row again. After a ``clk`` reset the context table must be
+written again, because the reset clears it. After BIST the three table macros must be written
+again as well, because a clean March test leaves them at zero.
 
 Scan
 ----

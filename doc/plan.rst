@@ -8,9 +8,10 @@ the shared table walker, returns fills and invalidations, writes table updates f
 register ring into all eight replicas, keeps the fault log and starts memory BIST. The main
 clock runs at 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-This document is the specification of the design behind the ports. Formats, registers and the
-rules that can be seen at the ports are in the interface specification, and this plan does
-not repeat them.
+This document describes the design behind the ports. Formats, registers and the rules that
+can be seen at the ports are in the interface specification, and this plan does not repeat
+them. Figures that rest on the typical-only views of the SRAM and register-file macros, or on
+the assumed macro power, are estimates, and they are marked as such where they appear.
 
 Levels and names
 ----------------
@@ -34,7 +35,7 @@ Levels and names
    * - ``u_miss_arbiter``
      - ``tbu_miss_arbiter``
      - ``clk``
-     - round robin over the columns onto ``walk_req``, with invalidation acknowledgments
+     - invalidation acknowledgments and walk requests onto ``walk_req``
    * - ``u_fill_distribution``
      - ``tbu_fill_distribution``
      - ``clk``
@@ -67,12 +68,41 @@ Levels and names
 The miss arbiter, fill distribution, update sequencer, fault log, BIST control and command
 bridge together are called the hub. Inside the partition the five macros sit behind their
 wrappers as ``u_tag_ram`` and ``u_data_ram`` (``tbu_sram_64x256``) and ``u_s1_table``,
-``u_key_table`` and ``u_s2_table`` (``tbu_regfile_64x64``), each with the macro as ``u_macro``.
-The March C- engine is ``u_bist`` (``tbu_bist``). The floorplan scripts find the macros by
-these names.
+``u_key_table`` and ``u_s2_table`` (``tbu_regfile_64x64``), each with the macro as
+``u_macro``. The March C- engine is ``u_bist`` (``tbu_bist``). The floorplan scripts find the
+macros by these names.
 
-``tbu_port`` has one parameter, ``MISS_DEPTH``. It is planned at 16, and any value from 8 to
-24 is accepted. The first synthesis sets it, as described under Size.
+The partition's units are modules of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tbu_port_arbiter``
+     - P1 slot arbiter, operation multiplexer, output-buffer credits
+   * - ``tbu_port_lookup``
+     - P2 to P4: tag compare, way select, fill merge, rights, fault ranking, response and
+       miss forming
+   * - ``tbu_port_valid_array``
+     - valid bit and 6-bit context slot of each of the 256 entries
+   * - ``tbu_port_plru``
+     - tree PLRU of each set
+   * - ``tbu_port_context_table``
+     - VM slot and enable of each context
+   * - ``tbu_port_miss_queue``
+     - entries, joins, fill delivery, stale walks, install and replay pick, walk requests
+   * - ``tbu_port_drain``
+     - drain marks, epochs, ``update_done``, ``invalidate_done`` and ``dn_ready``
+   * - ``tbu_port_fault_queue``
+     - two fault records and the lost count
+   * - ``tbu_port_bist_control``
+     - stops requests, waits for idle and runs the engine
+   * - ``tbu_port_queue``, ``tbu_port_pick``
+     - shift queue with its head in a register, lowest-index pick
+
+``tbu_port`` has one parameter, ``MISS_DEPTH``. Any value from 8 to 24 is accepted, and the
+design is built at 8 (see Size).
 
 Clocks, modes and resets
 ------------------------
@@ -97,25 +127,45 @@ The functional mode ``func`` holds ``scan_enable`` and ``test_mode`` at 0. Scan 
 ``shift``, holds both at 1. Each level has its own constraints for each mode.
 
 The top's ``rst_n`` and ``ring_rst_n`` are asynchronous. Each goes through its own
-``tbu_reset_sync``, which asserts at once and releases on its clock after two flops. Every
+``tbu_reset_sync``, which asserts at once and releases after two flops on its clock. Every
 other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
-The synchronized ``clk`` reset is registered once in the hub and once in each column node.
-The column node's register drives the ``rst_n`` pins of its two partitions, and the partition
-registers the pin once more before it fans out. This gives the fixed delay that the interface
-specification states under Clocks and resets, and it keeps the partition's ``rst_n`` an
-ordinary synchronous input with the 470 ps budget of the hub-facing ports.
-
 In ``test_mode`` the synchronizers pass the reset pins straight through, so scan controls the
 reset. Their four flops are the only ones with an asynchronous reset, and they stay off the
 scan chains.
 
+The synchronized ``clk`` reset is registered once for the hub and once in each column node.
+The column node's register resets the node itself and drives the ``rst_n`` pins of its two
+partitions. The partition registers that pin once more (``reset_n``) before it fans out,
+because the pin arrives 470 ps into the cycle and reached the miss queue's slot allocation
+through eleven cells. The resulting delays at the DMA ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rising ``clk`` edge, counted from the change of ``rst_n``
+   * - ``pN_req_ready`` and ``pN_rsp_valid`` fall
+     - third after the fall (column register, partition register, output registers)
+   * - ``pN_req_ready`` rises
+     - fifth after the rise (two synchronizer flops, column register, partition register,
+       ``req_ready`` register)
+   * - first request accepted
+     - sixth after the rise
+
+A request taken up to the edge at which ``pN_req_ready`` falls is lost with the reset. The
+walker handshake (``walk_req_valid``, ``walk_fill_ready``) and the ring handshake
+(``ring_in_ready``, ``ring_out_valid``) are ANDed with the synchronizer outputs, so they close
+as soon as their reset is asserted, without waiting for a clock edge.
+
 Partition pipeline
 ------------------
 
-At most one operation enters P1 in each cycle. The slot arbiter in P0 chooses, in order of
-priority, the read or write slot of a fill, a page invalidation, a replay from the miss queue
-and a new request from the two-entry request skid. Stages P1 to P4 never stall. ``req_ready``
-comes from a register.
+At most one operation enters P1 in each cycle. The slot arbiter chooses, in order of
+priority, the write slot of a fill, the read slot of a fill, a page invalidation, a replay
+from the miss queue and a new request from the two-place request skid. Stages P1 to P4 never
+stall. P1 has no register of its own. A request sits in the skid during its P1 cycle, and the
+skid's head drives the macro addresses through the operation multiplexer. ``req_ready`` comes
+from a register.
 
 The table gives the hit path without contention. The request is taken at edge 0.
 
@@ -126,45 +176,45 @@ The table gives the hit path without contention. The request is taken at edge 0.
      - Registered at the edge
      - Work in the cycle that follows
    * - 0
-     - request into the skid (P0)
-     - slot arbiter grants it
+     - request into the skid
+     - P1: the slot arbiter grants it, va[17:12] drives the SRAM addresses, ``ctx`` the S1
+       and key table addresses and the context table's VM slot the S2 address. The valid
+       and ctx flops of the set are read and compared with ``ctx``.
    * - 1
-     - P1
-     - va[17:12] drives the SRAM addresses, ``ctx`` the S1 and key table addresses and the
-       context table's VM slot the S2 address, valid and ctx flops of the set read and
-       compared with ``ctx``
-   * - 2
      - P2, and all five macros read
-     - 4-way tag compare on the tag RAM output, way select of the data row
+     - 4-way tag compare on the tag RAM output, way select of the data row, table rows
+       reduced to the request's privilege
+   * - 2
+     - P3: hit, way, entry, the three rows
+     - S1 entry, key overlay and S2 entry intersected and checked against the access, fault
+       ranking
    * - 3
-     - P3: hit, entry, the three table rows
-     - S1 entry, key overlay at the privilege and S2 entry intersected, checked against the
-       access, fault priority
+     - P4
+     - response formed, or the miss handed to the miss queue
    * - 4
-     - P4: output buffer or miss queue
+     - output buffer or miss queue
      - ``rsp_valid`` and ``rsp_data`` at the pin
 
 The response leaves after edge 4, four cycles from pin to pin against the six allowed. The
 remaining two cycles are a reserve for timing closure. Spending one needs a run record that
 shows the path which forced it.
 
-The valid and ctx flops are read in P1 after the edge, not before it. A context or all-scope
-invalidation that clears them at edge 1 is therefore seen by the lookup that enters P1 at
-that edge.
+The PLRU state of the set is updated at the end of P3 for hits and installs.
 
 Credits and the output buffer
 -----------------------------
 
 A lookup or replay enters P1 only when it holds a credit, which is a place in the output
-buffer. A lookup that misses returns its credit when it enters the miss queue. A fill or an
-invalidation takes no credit, so a blocked ``rsp_ready`` never holds back ``dn``.
+buffer. A lookup that misses returns its credit when it leaves P4 for the miss queue. The
+two slots of a fill and a page invalidation take no credit, so a blocked ``rsp_ready`` never
+holds back ``dn``.
 
-The buffer size follows from the credit loop. A place taken by the lookup that enters P1 at
-edge 1 is filled at edge 4, emptied by the handshake at edge 5 at the earliest, and returned
-through a register to the counter at edge 6. The next lookup that can use it enters P1 at
-edge 7. A place therefore serves one lookup every six cycles, and one lookup a cycle needs
-six places. With fewer places the port would lose throughput even with ``rsp_ready`` held
-at 1.
+The buffer size follows from the credit loop. A place taken by a lookup whose P1 cycle
+follows edge 0 is filled at edge 4 and emptied by the handshake at edge 5 at the earliest.
+The return passes through a register and reaches the counter at edge 6, so the next lookup
+that can use the place has its P1 cycle after edge 6. A place therefore serves one lookup
+every six cycles, and one lookup a cycle needs six places. With fewer places the port would
+lose throughput even with ``rsp_ready`` held at 1.
 
 Memories
 --------
@@ -198,71 +248,135 @@ Memories
      - 64 x 3 = 192
    * - context table
      - flops
-     - VM slot and enable
+     - VM slot and enable (only the enable bits are reset)
      - 64 x 7 = 448
    * - miss queue
      - flops
-     - request, returned translation, walk state
-     - MISS_DEPTH x about 115
+     - request (66), translation and walk fault (41), state and link (12)
+     - MISS_DEPTH x 119
    * - output buffer
      - flops
-     - response and its drain epoch
+     - response and its epoch
      - 6 x 59 = 354
+   * - request skid
+     - flops
+     - request and its malformed flag
+     - 2 x 67 = 134
 
 Unused row bits are written as zero. The context slot lives in flops and not in the tag RAM,
-so a context invalidation clears every match in one cycle. A clear wins over a set of the
-same valid flop in the same cycle. Both clocks of a table macro are ``clk``, and a read in
-the cycle of a write to the same row returns the old row.
+so a context invalidation clears every match in one cycle. Both clocks of a table macro are
+``clk``, and a read in the cycle of a write to the same row returns the old row.
 
-Fills
-~~~~~
+When operations take effect
+---------------------------
 
-The partition takes a fill from ``dn`` in any cycle. In that cycle its translation goes to
-every miss-queue entry waiting on the walk, and it is also forwarded into the join compare at
-P4. The install then waits for two slots in P1, because the SRAMs have no write mask. The read
-slot reads both rows. The write slot follows it into P1 in the next cycle, writes the merged
-rows at the following edge and sets the valid, ctx and PLRU flops there. Nothing else uses
-the single-port SRAMs at those two edges. The way is the one that already holds the page and
-context, else an invalid way, else the PLRU victim, so no set holds two copies of a page.
+A message transferred on ``dn`` at an edge is held in the ``dn`` register during the next
+cycle, called its ``dn`` cycle, where it is decoded. The table gives the cycle in which each
+operation acts. "End of a cycle" is the rising edge that closes it.
 
-Installs are serialized. Up to two fills wait for their slots, and a fill that finds both
-places taken installs nothing. That costs a later walk and never an answer, because waiting
-requests replay with the translation that the fill gave them. A fill whose walk fault is not
-zero installs nothing.
+.. list-table::
+   :header-rows: 1
 
-A context or all-scope invalidation clears the valid flops directly, but only after every
-install taken before it has written. Otherwise a queued install would set an entry of the
-invalidated context after the clear. A page invalidation takes a P1 slot, compares the tags
-as a lookup does, and clears the matching way at the end of P2. Installs have the higher
-priority, so earlier fills are installed before it.
+   * - Operation
+     - Takes effect
+     - Drain mark recorded
+   * - fill
+     - in its ``dn`` cycle on the miss queue, and at the end of its write slot on the TLB
+     - none
+   * - table write
+     - at the end of its ``dn`` cycle
+     - at the same edge
+   * - context or all-scope invalidation
+     - at the end of its ``dn`` cycle (valid flops cleared, walks marked stale,
+       translations taken away)
+     - at the same edge
+   * - page invalidation
+     - P1 in the cycle after its ``dn`` cycle, matching way cleared at the end of P3,
+       walks marked stale and translations taken away at P4
+     - at the end of P4
+   * - BIST start
+     - requests stop from its transfer on
+     - none
+   * - reserved codes
+     - ignored
+     - none
+
+A lookup in P1 during the cycle that ends with a table write or a context or all-scope clear
+reads the old state, and it counts as earlier than the operation. A lookup whose P1 cycle
+starts at that edge reads the new state and counts as later. A page invalidation is recorded
+four cycles after its ``dn`` cycle, so a later context clear or table write can take effect
+before it, while the done pulses still follow ``dn`` order (see Drain marks). Installs are held back from the ``dn`` cycle of any invalidation, and for a page
+invalidation until its P4.
+
+Fills and installs
+~~~~~~~~~~~~~~~~~~
+
+The partition takes a fill from ``dn`` in any cycle. In its ``dn`` cycle the fill finds the
+owner of its walk by slot, page and context, and it hands its translation to the owner and to
+every entry linked to it. A miss at P4 in that cycle that joins the same walk takes the fill
+too, through the forwarding path into the join compare. A fill that matches no waiting entry
+is dropped, and so is the fill of a stale walk (see Miss queue).
+
+An install needs two P1 slots, because the SRAMs have no write mask. The read slot reads both
+rows of the set and chooses the way. The write slot follows in the next cycle, writes the
+merged rows at the edge that ends it, and writes the valid and ctx flops at the same edge.
+Nothing else uses the single-port SRAMs in those two cycles. The way is the one that already
+holds the page and context, else the first invalid way, else the PLRU victim, so no set holds
+two copies of a page.
+
+There is no install queue. The owner of a walk keeps the install data in its miss-queue
+entry with its install bit set, and the lowest such entry takes the next read slot. The owner
+replays after its read slot has been granted. An install is therefore never dropped for lack
+of room. Every fill that matches a waiting walk that is not stale, and carries no walk fault,
+is installed unless a covering invalidation cancels it first. A fill whose walk fault is not
+zero installs nothing, and its waiting requests replay with the fault.
+
+Context and all-scope invalidations clear the valid flops directly, without a slot, by
+comparing every way's ctx flop. A clear never falls between the read and write slots of one
+fill, because no read slot is granted in the ``dn`` cycle of an invalidation. A waiting
+install that the clear covers is cancelled with the translation of its entry, and the entry
+walks again. A clear can still fall in a write slot. In that cycle the written way's valid
+flop follows the install alone. It is set when the clear does not cover the installed page
+and context, and cleared when it does, whatever context the way held before. The way's ctx
+flop and RAM rows are written in either case.
+
+A page invalidation takes a P1 slot, compares the tags as a lookup does, and clears the
+matching way at the end of P3. Installs wait while it is in the pipeline, so a page
+invalidation and a write slot never meet.
 
 Miss queue
 ~~~~~~~~~~
 
-A miss enters the miss queue at P4. When its page and context are already walking and the
-walk is not stale, it joins that walk and no second walk request is sent. Otherwise its entry
-owns a new walk, and the entry's index is the ``slot`` of the walk request. An entry holds the
-request's 66 bits, the 41 bits of translation and fault that the fill returns, and a few state
-bits, about 115 flops in all.
+A miss enters the miss queue at P4, in the lowest free entry. When its page and context
+already have a walk that is not stale, it joins the lowest-index such owner and no second
+walk request is sent. Otherwise its entry owns a new walk, and the entry's index is the
+``slot`` of the walk request. The key is compared in P3 and registered for P4, and the entry
+allocated at the same edge is compared directly.
 
-An entry replays through P1 to P4 once its fill has arrived, and is freed when the replay
-enters P1. The replay holds a credit like any lookup.
+The lowest owner that has not sent its walk is loaded into the walk request register, and a
+walk counts as sent from that edge. Each entry with a translation replays through P1 to P4
+with it, holding a credit like any lookup, and is freed when its replay is granted.
 
-The rule for ``req_ready`` is given in the interface specification (Ordering rules, Request
-flow control). It keeps six entries in reserve, two for the request skid and four for P1 to
-P4, so a miss never finds the queue full. At MISS_DEPTH 16 that leaves ten entries for
-waiting misses. At MISS_DEPTH 8 only two are left, and a third waiting miss stops new
-requests, hits included, until a fill frees an entry. Hit throughput without misses does not
-depend on the depth.
+An invalidation acts on the queue when it takes effect:
 
-Stale walks
-~~~~~~~~~~~
+* A covered walk that has been loaded for sending is marked stale. A stale walk takes no
+  joiners. When its fill returns, the owner walks again under the same slot and its waiters
+  stay linked.
+* A covered entry that holds a translation and has not been granted its replay loses the
+  translation and its install, and walks again as its own owner. This includes an entry
+  that takes a fill in the same cycle.
 
-An invalidation taken from ``dn`` marks every covered walk stale in the same cycle. It also
-takes the returned translation away from every covered entry that has not yet entered P1 for
-its replay. A stale walk takes no joiners. Its fill installs nothing and answers nobody, and
-its waiting requests, the owner included, send new walks once that fill has arrived. The
-acknowledgment of an invalidation therefore never waits for a walk.
+The acknowledgment of an invalidation therefore never waits for a walk.
+
+Request flow control
+~~~~~~~~~~~~~~~~~~~~
+
+``req_ready`` falls whenever a request taken now could meet a full miss queue. The queue
+keeps five entries in reserve, one for each lookup that can still reach P4 after the
+decision: one in the skid, the one being accepted and three in P2 to P4. At MISS_DEPTH 8 the
+port takes new requests while at most three entries are in use, and it stops, hits included,
+while four or more requests wait for walks. Hit throughput without misses does not depend on
+the depth.
 
 Drain marks
 ~~~~~~~~~~~
@@ -272,49 +386,123 @@ state has left, by its response transfer or by entering the miss queue. Lookups 
 in order, because a miss leaves at P4 while an older hit can still wait in the output buffer.
 The partition therefore counts lookups by epoch.
 
-Every lookup that enters P1 carries a 3-bit epoch, and the partition keeps a count of the
-lookups in flight for each epoch. An operation closes the current epoch when it takes effect
-and puts a mark with that epoch and its kind into the mark FIFO. A lookup that enters P1 at
-that edge belongs to the new epoch, because it reads the valid and context flops after the
-edge and the table macros one edge later. When the count of the oldest mark's epoch is zero,
-the partition pulses ``update_done`` or ``invalidate_done`` and drops the mark. At most six
-lookups are in flight (the credits) and at most six epochs are open, so three bits suffice
-for both.
+A mark is allocated in ``dn`` order when the message is accepted, and recorded when the
+operation takes effect. Every lookup carries the open epoch (3 bits) from its P1 cycle.
+Recording captures the open epoch in the mark and closes it. Epochs retire in order: the
+oldest epoch retires once no lookup in P2 to P4 or in the output buffer carries it, and a
+recorded mark drains when its epoch has retired. The head mark pulses ``update_done`` or
+``invalidate_done`` once it is recorded and drained, through a register, at most one pulse a
+cycle. A later mark recorded first therefore waits for the head, and the pulses keep ``dn``
+order.
 
-The mark FIFO holds six marks. The walker keeps at most four invalidations unacknowledged,
-and the update sequencer keeps one table write outstanding. A partition completes each of
-them before the top can acknowledge or report it, so at most five marks wait at once. The
-sixth place keeps room for the next message, because ``dn_ready`` falls as soon as the FIFO
-is full. The protocol model found that five places stop every port behind one port that
-holds ``rsp_ready`` low.
+An epoch that has not retired always belongs to a mark still in the FIFO, so at most six
+closed epochs and the open one are live, which 3 bits hold. A page invalidation's mark also
+waits for the lookup in P1 during its P4 cycle, which already reads the cleared way. This
+costs at most one cycle of drain.
+
+The mark FIFO has six places. The walker keeps at most four invalidations unacknowledged, and
+the update sequencer keeps one table write outstanding, so five operations can be outstanding
+in a partition at once. ``dn_ready`` falls as soon as the FIFO is full, so five places would
+lower it with all five legal operations outstanding, and one port holding ``rsp_ready`` low
+would then stop fills to every port. The sixth place is a spare that keeps ``dn_ready`` at 1.
+Reserved ``dn`` codes take no mark.
+
+Fault records
+~~~~~~~~~~~~~
+
+Every response with a nonzero fault code and ``spec`` at 0 gives one record, which enters a
+two-record queue. A record that finds the queue full is dropped and counted in a 4-bit
+saturating count. The count is attached to the next record as it is queued, and then cleared.
+A count-only record, with fault code 0, is queued only when no record is waiting and none is
+pushed in that cycle.
 
 Top units
 ---------
 
-Each column node merges the walk requests of its two partitions, keeps their fault records in
-two queues of its own, fans out ``dn`` to them and registers their reset. Walk requests and
-fault records travel apart, so a stalled walker never holds back a fault record. The miss
-arbiter takes the column nodes in round robin and sends invalidation acknowledgments on the
-same ``walk_req`` channel.
+Each column node merges the walk requests of its two partitions, alternating between them,
+keeps their fault records in two queues of its own with an 8-bit saturating lost count for
+each partition, fans out ``dn`` through a two-entry queue for each partition and registers
+their reset. Walk requests and fault records travel apart, so a stalled walker never holds
+back a fault record.
+
+The miss arbiter sends invalidation acknowledgments first, then walk requests in round robin
+over the columns, through a three-entry output queue. The fill distribution takes
+``walk_fill`` into an input queue and builds one ordered ``dn`` stream, with BIST starts
+first, then table writes, then walker messages. It keeps the tags of up to four
+unacknowledged invalidations in a FIFO and counts ``invalidate_done`` for each partition.
+Reserved kinds are dropped at the head of the input queue. An invalidation beyond the limit
+of four stalls ``walk_fill``, and it is never dropped.
+
+The update sequencer sends one table write at a time and reports it done once all eight
+partitions have pulsed ``update_done`` for it. The fault log holds eight 72-bit entries,
+takes records from the eight column queues in round robin, and keeps a 16-bit saturating
+overflow count. A write of ``FAULT_OVERFLOW`` clears the count but keeps the losses of its own
+cycle, and a record that arrives with the log full in the cycle of a ``FAULT_POP`` is
+entered. The BIST control broadcasts the start, answers ``BIST_START`` once all eight
+partitions have taken it, and reads ``BIST_RESULT`` live from the partitions' held
+``bist_fail``. It reports BIST as running from ``BIST_START`` until all eight ``bist_done``
+pulses have arrived.
+
+The top has 80 clock gates.
 
 Ring crossing
 ~~~~~~~~~~~~~
 
 The ring node passes packets on and takes those with ``hop`` 0. A command for the ``clk``
-domain crosses as held data with a four-phase request and acknowledge. The ring side holds
-the command and raises ``request``. The command bridge captures the command once its
-synchronized request is high, runs it, holds the result and raises ``acknowledge``. The ring
-side takes the result when its synchronized acknowledge is high and lowers ``request``, and
-the bridge then lowers ``acknowledge``. The result crosses as held data in the same way.
+domain crosses as held data, qualified by levels that each pass through a ``tbu_sync`` on the
+receiving side. The command registers on the ring side and the result registers on the
+``clk`` side are held registers without a reset. Each level is driven by a register.
 
-The bridge also drives two levels to the ring side. ``busy`` is 1 from the capture until the
-handshake has returned to zero. ``closed`` is 1 after a reset of the ``clk`` domain until the
-bridge has seen ``request`` low. The ring side synchronizes both with a reset value of 1, and
-it sends a command only while both are 0. After a ring reset it therefore waits until the
-``clk`` side is idle, so the result of an older command is never taken for a new one. The
-bridge's request synchronizer also resets to 1, so a request that survives a ``clk`` reset is
-never captured as new. The ring side sees ``closed`` and answers that command ``busy``.
-``closed`` is also the ``STATUS`` bit that reports the ``clk`` domain in reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - Reset value of its synchronizer
+     - Meaning
+   * - ``request``
+     - ring side
+     - 1
+     - a command is held for the ``clk`` side
+   * - ``acknowledge``
+     - ``clk`` side
+     - 0
+     - the result of the held command is held for the ring side
+   * - ``busy``
+     - ``clk`` side
+     - 1
+     - the ``clk`` side has taken a command and has not yet seen ``request`` low
+   * - ``closed``
+     - ``clk`` side
+     - 1
+     - the ``clk`` side has left reset and has not yet seen ``request`` low
+
+After a reset the ``clk`` side is closed until it sees ``request`` low, and then it is idle.
+When idle it takes a command once it sees ``request`` high, loading the command with the
+synchronizer's output as the enable, and raises ``busy``. Reads, ``FAULT_POP`` and the
+overflow clear take one cycle. A ``TABLE`` write waits for the update sequencer, and is
+answered busy while BIST runs. A ``BIST_START`` waits until all eight partitions have taken
+the start, and is answered busy while BIST runs or a table write is outstanding. On
+completion the result is loaded. If ``request`` is still high, ``acknowledge`` rises. If
+``request`` is already low, the ring side has been reset, so ``busy`` clears and the result is
+never acknowledged. After an acknowledgment, ``acknowledge`` and ``busy`` clear once
+``request`` is seen low.
+
+The ring side issues a command to the ``clk`` side only when it sees ``acknowledge``,
+``busy`` and ``closed`` all low, and otherwise answers it ``busy``. While a request is out, it
+waits for one of two levels. With ``acknowledge`` high it sends the response from the held
+result, and with ``closed`` high it answers ``busy``. In both cases it drops ``request`` and
+waits until all three levels are seen low before it issues another. A ``clk`` command that
+arrives while a request is out is answered ``busy``. One that arrives while the ring side
+waits for the levels to fall stays at the node input, or is answered ``busy`` if ``closed`` is
+high. The reset values make each side safe after a reset of the other. A request that
+survives a ``clk`` reset is never taken as new, because the ``clk`` side waits for it to fall,
+and a ring side that was reset waits until the ``clk`` side has finished, so the result of an
+older command is never taken for a new one.
+
+``STATUS`` bit 0 is the synchronized ``closed``, and bit 1 is ``request`` or the synchronized
+``busy``. A command cut short by a ``clk`` reset is answered ``busy``, although it may have
+partly taken effect (a ``TABLE`` write may have reached some replicas).
 
 The crossing paths are bounded by ``set_max_delay`` of one ``clk`` period, with
 ``set_false_path -hold``. Held data changes only at or before the edge that raises its
@@ -326,26 +514,34 @@ Memory BIST
 
 Each partition has a March C- engine that tests its five macros in parallel through the
 wrapper multiplexers. The engine writes the background bit replicated over the row and
-compares each read with it. March C- makes ten operations on each row, one in each cycle,
-so 64 rows take 640 cycles (0.60 us at 1.06 GHz). ``bist_fail`` keeps one flag per macro in
-the order tag, data, S1, key, S2.
+compares each read with it. March C- makes ten operations on each row, one in each cycle, and
+the last compare takes one more, so a run takes 641 cycles from start to done (0.60 us at
+1.06 GHz). ``bist_fail`` keeps one flag per macro in the order tag, data, S1, key, S2.
 
-``u_bist_control`` sends the BIST start to all eight partitions on ``dn``. A partition waits
-until it is idle, as the interface specification describes under Ordering rules, and then
-runs the engine. At the end every TLB valid flop is cleared. The tag and data rows then do not
-matter. The table macros keep the last background of the test, which after a passing run is
-zero in every row and grants no rights. They must be written again before use. The context
-table is held in flops and is not changed.
+``u_bist_control`` sends the BIST start to all eight partitions on ``dn``. A partition stops
+accepting requests from the transfer of the start, and a request transferred at that same
+edge is still answered. It waits until it is idle (skid, pipeline, output buffer, miss queue,
+drain marks and page invalidation register all empty), then runs the engine, clears every
+TLB valid flop and the PLRU state, and pulses ``bist_done``. Installs proceed while the
+partition drains and are blocked during the March test. During the test:
 
-BIST of all 40 macros must pass in simulation on the final netlists.
+* an invalidation completes through the normal mark path within about three cycles, because
+  no lookup is in flight;
+* a table write still pulses ``update_done``, S1, key and S2 writes are ignored, and a
+  context-table write takes effect;
+* a fill finds no waiting entry and is dropped.
 
-Scan
-----
+A clean March test leaves every row of all five macros at zero. The table macros then grant
+no rights and must be written again before use. The context table is held in flops and is not
+changed. BIST of all 40 macros must pass in simulation on the final netlists.
+
+Scan and clock gates
+--------------------
 
 Every register except the four reset synchronizer flops is a scan flop. The flow maps plain
-flops to ``DFFHQN``, swaps them for ``SDFH`` in the database, and stitches the chains by
-location after placement. ``SDFH`` has only a QN output, so each chain inverts at every flop.
-No chain ends on the first stage of a synchronizer.
+flops to ``DFFHQN``, rebuilds each as ``SDFH`` in place under its own name after global
+placement, and stitches the chains by location. ``SDFH`` has only a QN output, so each chain
+inverts at every flop. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -363,21 +559,114 @@ No chain ends on the first stage of a synchronizer.
      - ``ring_clk``
      - ring node and the ``ring_clk`` side of the crossing
 
-The interface specification numbers the 36 chains. The RTL declares the scan ports and ties
-``scan_out`` to zero until the chains are stitched. A partition chain holds 1,200 to 1,450
-flops at MISS_DEPTH 8 to 16, so one load takes up to about 15 us at the 10 ns shift period.
+The interface specification numbers the 36 chains. The RTL ties ``scan_out`` to zero, and
+the chains are stitched in the layout. At MISS_DEPTH 8 a partition has 4,820 scan flops, so a
+chain holds about 1,205 flops and one load takes about 12 us at the 10 ns shift period.
 
 Clock gates are ``ICGx2`` cells behind ``tbu_clock_gate``, written into the RTL, with SE tied
-to ``scan_enable``. Every gated register is clocked in shift.
+to ``scan_enable``, so every gated register is clocked in shift. The partition has eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enabled by
+   * - ``u_skid.u_data_gate``
+     - skid payload
+     - push or pop
+   * - ``u_output_buffer.u_data_gate``
+     - output buffer payload
+     - push or pop
+   * - ``u_fault_queue.u_records.u_data_gate``
+     - fault records
+     - push or pop
+   * - ``u_valid_array.u_ctx_gate``
+     - ctx flops of the TLB
+     - write slot
+   * - ``u_context_table.u_table_gate``
+     - context table
+     - table write, or reset
+   * - ``u_miss_queue.u_req_gate``
+     - miss-queue requests
+     - allocation
+   * - ``u_miss_queue.u_trans_gate``
+     - miss-queue translations
+     - a fill that is delivered
+   * - ``u_lookup.u_rows_gate``
+     - P3 table rows
+     - a lookup or replay in P2
+
+The valid bits have no clock gate, so a clear never depends on a gated clock.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Locked ceiling (cells)
+   * - partition
+     - 24,000 cells, 3,400 um2 of cells
+     - 48,000
+   * - top
+     - 15,000 cells
+     - 30,000
+
+The ceilings are twice the estimates, because synthesis settings alone move a cell count by
+about half. MISS_DEPTH moves the partition's size most, and it is set to the value within 8
+to 24 that comes nearest the estimate. The partition was synthesized at three depths with the
+flow's settings (see Flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - MISS_DEPTH
+     - Cells
+     - Flops
+     - Area (um2)
+   * - 16
+     - 36,485
+     - 5,791
+     - 8,500
+   * - 12
+     - 34,184
+     - 5,306
+     - 8,099
+   * - 8 (built)
+     - 30,595
+     - 4,813
+     - 7,674
+
+Cells include the five macros and areas are Liberty areas, of which the macros take
+3,718 um2. Going from 8 to 16 entries adds 978 flops, 5,890 cells and 826 um2, or about 122
+flops, 740 cells and 100 um2 an entry. MISS_DEPTH 8 comes nearest the estimate, and the design
+is built at that depth.
+
+The partition stays about 27% above the 24,000-cell estimate, for two reasons. Every
+miss-queue entry keeps the 41-bit translation beside its request, 119 flops an entry, and an
+entry costs about 740 cells against the 250 that the estimate assumed. The valid array with
+its 256 context comparators alone maps to about 12,000 generic cells. The design is neither
+padded nor cut to meet the estimate, and it is within the ceiling. After placement the
+partition has 29,489 cells, 4,820 of them scan flops, and 8.2% SLVT cells.
+
+The top's own logic is about 13,400 generic cells. Mapped, the top has 16,784 cells with the
+eight partitions counted as one cell each, and 5,905 flops, most of them in the column
+queues, the fault log and the ring node.
 
 Partition floorplan
 -------------------
 
-The partition is near-square and sized at the first synthesis for 54% utilization, counting
-cells and macros over the core. The two SRAMs take 2 x 33.25 x 46.8 = 3,112 um2 and the three
-register files 3 x 8.36 x 28.0 = 702 um2, which is 3,814 um2 of macros. With the estimate of
-3,400 um2 of cells (see Size) the total is 7,214 um2. At 54% that needs 13,360 um2, a square
-of about 115 x 115 um.
+The partition is near-square and sized from the synthesized netlist for 54% utilization,
+counting cells and macros over the core. The two SRAMs take 2 x 33.25 x 46.8 = 3,112 um2 and
+the three register files 3 x 8.36 x 28.0 = 702 um2, which is 3,814 um2 of macros. At
+MISS_DEPTH 8 the cells take about 3,990 um2 of LEF area, so the total is about 7,806 um2. At
+54% that needs 14,455 um2, a square of 120.2 um. Rounded up to whole site and row pairs, the
+core is 120.528 x 120.420 um at 53.8%. The core sits two rows (0.54 um) inside the die on
+every side, because the outer rails lose their vias otherwise, so the outline is
+121.608 x 121.500 um.
 
 .. list-table::
    :header-rows: 1
@@ -401,23 +690,32 @@ of about 115 x 115 um.
      - near the north edge
      -
 
-All macro pins are on the macro's west edge on M4, so these orientations turn the two SRAMs'
-pins toward each other across the 48 um of compare logic between them. The port edge is
-north. ``req`` and ``rsp`` pins sit in the west 40% of it, ``clk`` at its middle, and every
-other signal pin in the east part. Signal pins are on M5.
+Every macro has a 2 um halo. All macro pins are on the macro's west edge on M4, so these
+orientations turn the two SRAMs' pins toward each other across the 54 um of compare logic
+between them. The port edge is north. ``req`` and ``rsp`` pins sit between 5% and 40% of its
+width from the west, ``clk`` at its middle and every other signal pin east of the clock.
+Signal pins are on M5.
 
-The partition routes on M1 to M6. Its grid uses the M1 and M2 rails with M5 and M6 straps,
-and the M6 straps are its power pins.
+The partition routes on M1 to M6. Its grid has M1 and M2 rails and straps on M5 and M6 at a
+pitch of 5.4 um, and the M6 straps are its power pins. The macros' M4 rails join the M5
+straps above them.
 
 Top floorplan
 -------------
 
 The top has four columns of two partitions, with 12 um channels between the columns and one
-12 um channel between the rows. The partitions abut the die edges. For a partition of at
-most 116 x 119 um the outline is 500 x 250 um, because 4 x 116 + 3 x 12 = 500 um and
-2 x 119 + 12 = 250 um. A larger partition takes the 550 x 275 um outline, which holds up to
-128.5 x 131.5 um. A smaller one keeps the 12 um channels, and the spare width and height go
-to the die edges.
+12 um channel between the rows. A partition of at most 116 x 119 um would fit a
+500 x 250 um die, because 4 x 116 + 3 x 12 = 500 um and 2 x 119 + 12 = 250 um. The built
+partition of 121.6 x 121.5 um does not, so the die is 550 um wide. A height of 275 um would
+be enough, but it is not a whole number of 50 um bump pitches, so the die is 550 x 300 um, a
+ratio of 1.83.
+
+The array of partitions and channels takes 4 x 121.608 + 3 x 12 = 522.4 um of the width and
+2 x 121.5 + 12 = 255 um of the height. The array is centred, so 13.8 um is left at the east
+and west edges and 22.5 um at the north and south edges. The floorplan script stops when the
+array comes within 1 um of an edge, so the die holds partitions of up to 128.0 x 143.0 um.
+After the partitions are snapped to the placement grid, the vertical channels measure about
+11.98 um.
 
 .. list-table::
    :header-rows: 1
@@ -431,35 +729,35 @@ to the die edges.
    * - orientation
      - R0, port edge north
      - R180, port edge south
-   * - lower-left corner (500 x 250 um)
-     - (128c, 0)
-     - (128c, 131)
+   * - lower-left corner
+     - (13.8 + 133.6c, 22.5) um
+     - (13.8 + 133.6c, 156.0) um
 
 Every port edge faces the middle channel, where the column node sits. The hub sits at the die
-centre, below the walker pins, in the middle channel and the middle vertical channel next to
-it. The top routes on M1 to M7 and uses only M7 over a partition, so east-west top routing
-runs in the channels.
+centre, below the walker pins, where the middle channel meets the middle vertical channel.
+The top routes on M1 to M7 and uses only M7 over a partition, so east-west top routing runs
+in the channels.
 
 The north edge carries every wide interface, in this order from the west: p0, p1, p2, p3,
-walker, p4, p5, p6, p7. Each port's 132 ``req`` and ``rsp`` pins sit right above its
-partition's pins, in the west 40% of column c for port 2c and in the east 40% for port 2c+1.
-Their buses drop straight down on M7 over the top-row partition. The walker's 196 pins sit
-between p3 and p4, over the middle vertical channel, on M5 and M7. The north edge has 1,252
-signal pins in all.
+walker, p4, p5, p6, p7. Each port's 132 ``req`` and ``rsp`` pins sit on M7 within 28 nm of
+its partition's pins, so their buses drop straight down over the top-row partition. The
+walker's 196 pins fill the 23.7 um between the pins of p3 and p4, over the middle vertical
+channel, alternating M7 and M5. The north edge has 1,252 signal pins in all.
 
-``clk``, ``ring_clk``, the resets, the ring ports and the scan ports enter at the middle of
-the south edge, on M5 and M7. The ring node sits in the south half of the middle vertical
-channel. Rows in a 12 um channel are shorter than the 14 um below which the tap step places
-no tap, so the floorplan script adds taps there by query.
+``clk``, ``ring_clk``, the resets, the ring ports and the scan ports (274 pins) take 27.4 um
+at the middle of the south edge, alternating M7 and M5. The ring node sits in the south half
+of the middle vertical channel. The floorplan script adds a tap by query to any row shorter
+than 14 um that the tap step leaves without one.
 
 Clock tree
 ----------
 
 ``clk`` rises from the south edge up the middle vertical channel to a root at the die centre,
-(250, 125) um in the 500 x 250 um outline. From the root an H-tree runs along the middle
-channel to four column taps at the column centres. Along the tree every tap is one and a half
-column pitches from the root, 128 + 64 = 192 um of wire. A tap feeds the ``clk`` pins of its
-two partitions, which face each other across the channel, and its column node.
+(275, 150) um. From the root an H-tree runs along the middle channel to four column taps at
+the column centres, about 74.6, 208.2, 341.8 and 475.4 um from the west edge. Along the tree
+every tap is one and a half column pitches from the root, 133.6 + 66.8 = 200.4 um of wire. A
+tap feeds the ``clk`` pins of its two partitions, which face each other across the channel,
+and its column node.
 
 The port budgets count from the mean clock arrival at the top's registers. Every top register
 on ``clk``, the hub's included, is therefore balanced to the latency of the partitions'
@@ -477,13 +775,12 @@ Power
 -----
 
 Bumps lie at (25 + 50i, 25 + 50j) um from the top's origin, with VDD at (25, 25) um and the
-rails alternating as a checkerboard. The 500 x 250 um outline has 10 x 5 sites, 25 for each
-rail. The 550 x 275 um outline has 11 x 5.
+rails alternating as a checkerboard. The 550 x 300 um die has 11 x 6 sites, 33 for each rail.
 
-M8 and M9 carry only power. Both rails are strapped on them at a pitch of about 10 um over the
-whole block, M9 vertical and M8 horizontal, and the M9 straps are the block's supply pins.
-M7 carries vertical straps at a pitch that leaves
-most M7 tracks to signals, with via stacks down to the partitions' M6 power pins.
+M8 and M9 carry only power. Both rails are strapped on them over the whole block, 1.6 um wide
+at a pitch of 10 um, M9 vertical and M8 horizontal, and the M9 straps are the block's supply
+pins. M7 carries vertical straps 0.544 um wide at a pitch of 10.8 um, which leaves most M7
+tracks to signals, with cuts down to the partitions' M6 power pins.
 
 The limit is a static drop of 3% per rail at 1.15 times the power-virus load. Static drop is
 linear in current, so the limit at the virus load is 3% / 1.15 = 2.6%. The drops of the two
@@ -510,7 +807,7 @@ its M6 pins, for the copy whose landings are sparsest. A project script adds eac
 drop to the top's at its pins and reports every partition. Hot spots are cleared in the grid
 and the clock tree, never by changing the activity.
 
-The virus load comes from the testbench's virus run. All eight ports hit every cycle with
+The virus load comes from the testbenches' virus runs. All eight ports hit every cycle with
 toggling addresses, every macro reads every cycle and table writes stream in from the ring.
 The macros' power is taken as 4.0 mW for each 64x256 SRAM and 1.5 mW for each register file,
 so 2 x 4.0 + 3 x 1.5 = 12.5 mW a partition and 100 mW for all eight. These figures are
@@ -527,7 +824,8 @@ Timing budgets
    * - SRAM read through the P2 compare
      - 218 ps access x 1.10 derate for a typical-only view = 240 ps, compare and way select
        about 250 ps, its 5% derate 13 ps, setup about 25 ps, uncertainty 30 ps. About 560 of
-       943 ps, before the 60 ps of the early macro clock.
+       943 ps, before the 60 ps of the early macro clock. This is an estimate, because it
+       rests on the typical-only view.
    * - partition ``req`` and ``rsp``
      - 575 ps outside, which is the top's 425 ps plus up to 150 ps of top wire over the
        top-row partition. 338 ps remain inside after the 30 ps uncertainty.
@@ -547,98 +845,50 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps at every level. Derates are
 late on cells and nets, and 10% on the macros, which have only a typical view. Every timing
 exception carries its reason in the constraints.
 
-Size
+Flow
 ----
 
-.. list-table::
-   :header-rows: 1
+Both levels are synthesized flat by the stock flow at the slow corner with LVT, RVT and SLVT
+cells, the speed script (``ABC_AREA`` 0), ``SYNTH_ARGS`` ``-noabc`` and an empty
+``ADDER_MAP_FILE``. ``DFFHQx4`` is kept out on make's command line, and the RTL's clock gates
+are kept as instantiated. The top is synthesized with the partition as a black box from its
+Liberty view. The run records of the first synthesis and of placement give the measured
+reasons for each setting.
 
-   * - Level
-     - Estimate
-     - Locked ceiling (cells)
-   * - partition
-     - 24,000 cells, 3,400 um2
-     - 48,000
-   * - top
-     - 15,000 cells
-     - 30,000
-
-The ceilings are twice the estimates, because synthesis settings alone move a cell count by
-about half.
-
-The partition's cell area is estimated from its flops. The estimate takes 4,700 scan flops
-at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um) for about 1,700 um2, and 19,300 other cells at about
-0.09 um2 for another 1,700 um2. The flops are counted by group below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Flops
-   * - valid and ctx
-     - 1,792
-   * - context table
-     - 448
-   * - PLRU
-     - 192
-   * - output buffer
-     - 354
-   * - request skid and P1 to P3, table rows included
-     - about 650
-   * - ``dn`` input, install queue, walk and fault outputs, drain marks
-     - about 450
-   * - miss queue
-     - about 115 an entry
-   * - total at MISS_DEPTH 8 and 16
-     - about 4,800 and 5,700
-
-MISS_DEPTH moves the size most. Each entry adds about 115 flops and 250 cells of compare and
-multiplexer logic, about 65 um2. At 54% the 13,804 um2 of a 116 x 119 um partition hold
-7,454 um2, which leaves 3,640 um2 for cells after the macros. That is 240 um2 (7%) above the
-estimate, or about four entries. At MISS_DEPTH 16 the
-count above is likely to pass that, so the first synthesis decides between a smaller depth
-and the larger outline. MISS_DEPTH is set to the value within 8 to 24 that comes nearest the
-estimate.
-
-The top has about 3,000 flops, most of them in the column nodes' queues, the fault log and
-the ring node. The rest of its cells are multiplexers, port buffers and repeaters on the long
-buses.
+The project's own Tcl stages follow synthesis: floorplan and macro placement, power grid,
+timing-driven global placement with ``repair_design`` and ``repair_timing``, the scan flop
+rebuild and chain stitching, then clock tree, routing and the hand-off views.
 
 Verification
 ------------
 
 The interface specification and a SystemVerilog reference model come before the RTL. The
 model is a package that both testbenches use as their scoreboard, so every response, walk
-request, fault record and completion pulse is checked against it.
+request, fault record and completion pulse is checked against it. A run is selected with
+``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
 
    * - Testbench
-     - Level
      - Runs
    * - ``tbu_port_tb``
-     - partition
-     - the virus workload, invalidations against walks and fills, table writes against
-       invalidations with ``rsp_ready`` low, a miss in its fill's cycle, ``rst_n`` in
-       mid-traffic, fault storms and the directed cases of the second design review
+     - ``virus``, ``fill``, ``invalidate``, ``drain``, ``queue_full``, ``fault_storm``,
+       ``faults``, ``reset``, ``bist``, ``case_a``, ``case_b``, ``random``
    * - ``khamsin_tbu_tb``
-     - top
-     - the virus workload, each reset alone in mid-traffic, a fault storm on all eight ports
-       with ``walk_req_ready`` low, invalidations at the walker's limit, table writes and BIST
-       from the ring
+     - ``virus``, ``walks``, ``drain``, ``faults``, ``ring``, ``reset``, ``ring_reset``,
+       ``bist``, ``random`` (seeds 1 to 3)
 
-Each bench keeps to twelve runs, and all runs take about 15 s together, so that mutants fit in
-CI. The ``+test=virus`` run of each bench is the sustained workload. It prints
-``FIGURE glookups_per_s`` over a steady window and ``FIGURE hit_latency_cycles``, and it gives
-the activity for power. A reset run ends with an access in the first cycle after the reset.
+The ``virus`` run of each bench is the sustained workload. It prints ``FIGURE
+glookups_per_s`` over a steady window and ``FIGURE hit_latency_cycles``, and it gives the
+activity for power. Each reset run ends with an access in the first cycle after the reset.
 The Design review gives the run that covers each of its findings.
 
-Two Murphi models are run by ``make model``, outside CI. One checks the walker channel and the
-ordering of table writes and invalidations at the message level. The other follows the
+Two Murphi models are run by ``make model``, outside CI. One checks the walker channel and
+the ordering of table writes and invalidations at the message level. The other follows the
 partition pipeline cycle by cycle with all its tables, at the smallest size at which requests
-collide. Each counterexample becomes a test. The document on the protocol models says what
-each model leaves out.
+collide. Each counterexample becomes a test. The document Protocol models says what each
+model leaves out.
 
 Sign-off runs at both levels in both modes. The project's own scripts cover the rest:
 

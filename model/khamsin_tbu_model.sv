@@ -801,7 +801,7 @@ package khamsin_tbu_model_pkg;
     int invalidation_tickets[logic [7:0]][PORTS];
     int table_tickets[$][PORTS];
 
-    // depth bounds the walk slots: the bench's +miss_depth, else the largest legal MISS_DEPTH
+    // depth bounds the walk slots: MISS_DEPTH, 8, unless the bench names another
     function new(logic [63:0] seed, int depth);
       tables = new();
       pages = new(seed);
@@ -932,7 +932,7 @@ package khamsin_tbu_model_pkg;
       pages.forget_olds();
     endfunction
 
-    // The partitions leave service at the second edge after rst_n falls
+    // The partitions leave service at the third edge after rst_n falls
     function void reset_partitions(longint cycle);
       for (int p = 0; p < PORTS; p++) begin
         ports[p].reset();

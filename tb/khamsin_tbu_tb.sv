@@ -15,6 +15,13 @@ module khamsin_tbu_tb;
 
   localparam logic [2:0] STATUS_LOST = 3'd7;
 
+  // The partitions register a reset that a top register drives, so their
+  // outputs fall at the third edge after rst_n falls. After rst_n rises the
+  // domain leaves reset in five cycles (two of synchronizer, one top register,
+  // two in the partition), and req_ready, from a register, is first 1 one edge later.
+  localparam int FALL_EDGES = 3;
+  localparam int RELEASE_CYCLES = 5;
+
   // Clocks and resets
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -226,6 +233,7 @@ module khamsin_tbu_tb;
   bit writer_done = 0;
   int writes = 0;
   bit done_flag = 0;
+  longint done_flag_cycle = 0;
 
   // Reset release, and the edge before rst_n fell
   longint rst_rise_cycle = -1;
@@ -329,15 +337,16 @@ module khamsin_tbu_tb;
   endfunction
 
   // Check the outputs that must be quiet while the clk domain is in reset
-  function automatic void check_reset_outputs(bit ports_down);
+  function automatic void check_reset_outputs(bit ports_down, bit walker_down);
     for (int p = 0; p < 8; p++) begin
       if (ports_down && (req_ready[p] !== 1'b0 || rsp_valid[p] !== 1'b0)) begin
-        fail($sformatf("port %0d: req_ready %b rsp_valid %b after the second edge with rst_n low", p, req_ready[p],
-                       rsp_valid[p]));
+        fail($sformatf("port %0d: req_ready %b rsp_valid %b %0s", p, req_ready[p], rsp_valid[p],
+                       rst_n ? "before the clk domain left reset" : "after the third edge with rst_n low"));
       end
     end
-    if (walk_req_valid !== 1'b0 || walk_fill_ready !== 1'b0) begin
-      fail($sformatf("walk_req_valid %b walk_fill_ready %b while rst_n is low", walk_req_valid, walk_fill_ready));
+    if (walker_down && (walk_req_valid !== 1'b0 || walk_fill_ready !== 1'b0)) begin
+      fail($sformatf("walk_req_valid %b walk_fill_ready %b %0s", walk_req_valid, walk_fill_ready,
+                     rst_n ? "before the clk domain left reset" : "while rst_n is low"));
     end
   endfunction
 
@@ -351,10 +360,13 @@ module khamsin_tbu_tb;
     int delay;
     cycle++;
 
-    // Ports keep working up to the second edge after rst_n falls, walker outputs stop at once
-    ports_live = judge && (rst_n || cycle <= rst_fall_cycle + 2);
+    // Ports keep working up to the third edge after rst_n falls, walker outputs stop at once.
+    // After the rise no transfer may happen before the edge at which the domain leaves reset.
+    ports_live = judge && (rst_n || cycle <= rst_fall_cycle + FALL_EDGES);
     if (judge && !rst_n) begin
-      check_reset_outputs(cycle > rst_fall_cycle + 2);
+      check_reset_outputs(cycle > rst_fall_cycle + FALL_EDGES, 1'b1);
+    end else if (judge && rst_rise_cycle >= 0 && cycle <= rst_rise_cycle + RELEASE_CYCLES) begin
+      check_reset_outputs(1'b1, cycle < rst_rise_cycle + RELEASE_CYCLES);
     end
 
     for (int p = 0; p < 8; p++) begin
@@ -430,8 +442,8 @@ module khamsin_tbu_tb;
       rsp_ready[p] <= next_ready(ready_mode[p], ready_percent[p]);
     end
 
-    // Requests taken up to the second edge are lost with the reset
-    if (judge && !rst_n && cycle == rst_fall_cycle + 2) begin
+    // Requests taken up to the third edge are lost with the reset
+    if (judge && !rst_n && cycle == rst_fall_cycle + FALL_EDGES) begin
       model.reset_partitions(cycle);
       for (int p = 0; p < 8; p++) begin
         head_seen[p] = 0;
@@ -1383,9 +1395,9 @@ module khamsin_tbu_tb;
     longint accepted;
     int miss_depth;
 
-    // Without +miss_depth only the legal range of MISS_DEPTH, 8 to 24, bounds the count
+    // MISS_DEPTH is 8 unless +miss_depth names another legal depth
     if (!$value$plusargs("miss_depth=%d", miss_depth)) begin
-      miss_depth = 0;
+      miss_depth = 8;
     end
     $display("miss queue flow control with walk_req_ready low");
     walk_ready_mode = READY_HOLD;
@@ -1398,9 +1410,7 @@ module khamsin_tbu_tb;
     wait_cycles(300);
     accepted = accepted_count[0] - accepted;
     $display("port 0 took %0d of 25 requests with every walk blocked", accepted);
-    if (miss_depth == 0 && (accepted < 4 || accepted > 24)) begin
-      fail($sformatf("port 0 took %0d misses with every walk blocked; any legal MISS_DEPTH takes 4 to 24", accepted));
-    end else if (miss_depth != 0 && (accepted < miss_depth - 4 || accepted > miss_depth)) begin
+    if (accepted < miss_depth - 4 || accepted > miss_depth) begin
       fail($sformatf("port 0 took %0d misses with every walk blocked; with MISS_DEPTH %0d it must take new requests while at most %0d entries are in use, and no more than the queue holds",
                      accepted, miss_depth, miss_depth - 5));
     end
@@ -1574,6 +1584,168 @@ module khamsin_tbu_tb;
     ready_mode[0] = READY_ALWAYS;
     wait_acknowledgment(tag, 3000, "second batch");
     wait_idle(8'hFF, 3000, "second batch");
+    marks_with_port_held(shared);
+  endtask
+
+  // Four invalidations and a TABLE write outstanding while port 0 holds its
+  // responses: partition 0 keeps taking messages, so fills and lookups of the
+  // other ports flow, and nothing completes before port 0 drains
+  task automatic marks_with_port_held(logic [35:0] shared [4]);
+    logic [7:0]  tags [4];
+    logic [5:0]  remap_ctx [$];
+    logic [35:0] remap_vpn [$];
+    logic [35:0] miss_page [3];
+    longint      fills_before;
+    longint      answered_before [8];
+    longint      release_cycle;
+    int          count;
+    int          held_answers;
+    keep_answers = 1;
+    $display("four invalidations and a TABLE write with port 0 holding its responses");
+
+    // Three walks of port 0 held at the walker, then four hits waiting in its output buffer
+    ready_mode[0] = READY_HOLD;
+    hold_new_walks = 1;
+    for (int k = 0; k < 3; k++) begin
+      miss_page[k] = {28'h0E3_0000 + 28'(k), 8'(16 * k + 9)};
+      send(0, page_va(miss_page[k], 12'h0D0), 6'd8, 2'd0, 1'b1);
+    end
+    count = 0;
+    while ((walks_for(0, 6'd8, miss_page[0], 0) + walks_for(0, 6'd8, miss_page[1], 0)
+            + walks_for(0, 6'd8, miss_page[2], 0)) < 3 && count < 500) begin
+      @(posedge clk);
+      count++;
+    end
+    hold_new_walks = 0;
+    if (count >= 500) begin
+      fail("port 0: three misses did not all walk");
+    end
+    for (int j = 0; j < 4; j++) begin
+      send(0, page_va(shared[j], 12'hC00 + 12'(j)), 6'd8, 2'd0, 1'b1);
+    end
+    wait_cycles(40);
+    if (rsp_valid[0] !== 1'b1) begin
+      fail("port 0: no response waiting with rsp_ready held low");
+    end
+
+    // Misses and hits on the other ports
+    random_vpn.delete();
+    for (int k = 0; k < 4; k++) begin
+      random_vpn.push_back(shared[k]);
+    end
+    for (int k = 0; k < 60; k++) begin
+      random_vpn.push_back({28'h0E4_0000 + 28'(k), 8'(k)});
+    end
+    for (int p = 1; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+      valid_percent[p] = 90;
+      port_mode[p] = MODE_RANDOM;
+    end
+    walk_ready_mode = READY_ALWAYS;
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    wait_cycles(50);
+
+    // Four page invalidations, the walker's limit, and one TABLE write
+    for (int k = 0; k < 4; k++) begin
+      remap_ctx.delete();
+      remap_vpn.delete();
+      remap_ctx.push_back(6'd8);
+      remap_vpn.push_back(shared[k]);
+      tags[k] = remap_and_invalidate(SCOPE_PAGE, 6'd8, shared[k], remap_ctx, remap_vpn);
+    end
+    done_flag = 0;
+    fork
+      begin
+        table_write(TABLE_S2, 8, {16'd0, {16{3'b111}}});
+        done_flag = 1;
+        done_flag_cycle = cycle;
+      end
+    join_none
+
+    // Give the write time to cross from the ring and reach every partition
+    count = 0;
+    while (model.walker.waiting.size() != 0 && count < 500) begin
+      @(posedge clk);
+      count++;
+    end
+    wait_cycles(150);
+
+    // Let the held walks return: their fills must reach partition 0 behind the five marks
+    fills_before = model.walker.fills_sent;
+    for (int p = 1; p < 8; p++) begin
+      answered_before[p] = answered_count[p];
+    end
+    foreach (model.walker.walks[i]) begin
+      if (model.walker.walks[i].held) begin
+        model.walker.walks[i].held = 0;
+        model.walker.walks[i].due_cycle = cycle;
+      end
+    end
+    wait_cycles(400);
+    count = 0;
+    for (int p = 1; p < 8; p++) begin
+      count += int'(answered_count[p] - answered_before[p]);
+    end
+    $display("%0d fills taken and %0d answers on ports 1 to 7 in 400 cycles with five operations waiting for port 0",
+             model.walker.fills_sent - fills_before, count);
+    foreach (model.walker.walks[i]) begin
+      if (model.walker.walks[i].port == 0) begin
+        fail($sformatf("port 0: fill of slot %0d not taken with five operations outstanding in partition 0",
+                       model.walker.walks[i].slot));
+      end
+    end
+    if (model.walker.fills_sent - fills_before < 20) begin
+      fail($sformatf("only %0d fills taken in 400 cycles while port 0 held its responses",
+                     model.walker.fills_sent - fills_before));
+    end
+    for (int p = 1; p < 8; p++) begin
+      if (answered_count[p] - answered_before[p] < 100) begin
+        fail($sformatf("port %0d: only %0d answers in 400 cycles while port 0 held its responses", p,
+                       answered_count[p] - answered_before[p]));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (acknowledgment_cycle.exists(tags[k])) begin
+        fail($sformatf("invalidation tag %0d acknowledged while port 0 held lookups older than it", tags[k]));
+      end
+    end
+    if (done_flag) begin
+      fail("TABLE write answered while port 0 held lookups that read the old row");
+    end
+
+    // Release port 0: every completion comes after its four held hits are answered
+    release_cycle = cycle;
+    ready_mode[0] = READY_ALWAYS;
+    for (int k = 0; k < 4; k++) begin
+      wait_acknowledgment(tags[k], 3000, "invalidation behind port 0");
+    end
+    while (!done_flag && cycle < release_cycle + 3000) begin
+      @(posedge clk);
+    end
+    if (!done_flag) begin
+      fail("TABLE write never answered after port 0 drained");
+    end
+    held_answers = 0;
+    foreach (answers[0][i]) begin
+      if (answers[0][i].cycle > release_cycle && answers[0][i].request[11:8] == 4'hC) begin
+        held_answers++;
+        for (int k = 0; k < 4; k++) begin
+          if (acknowledgment_cycle.exists(tags[k]) && acknowledgment_cycle[tags[k]] <= answers[0][i].cycle) begin
+            fail($sformatf("invalidation tag %0d acknowledged at %0d, before the held hit answered at %0d", tags[k],
+                           acknowledgment_cycle[tags[k]], answers[0][i].cycle));
+          end
+        end
+        if (done_flag && done_flag_cycle <= answers[0][i].cycle) begin
+          fail($sformatf("TABLE write answered at %0d, before the held hit answered at %0d", done_flag_cycle,
+                         answers[0][i].cycle));
+        end
+      end
+    end
+    if (held_answers != 4) begin
+      fail($sformatf("port 0: %0d of the four held hits answered after the release", held_answers));
+    end
+    stop_traffic(3000);
   endtask
 
   // Fault storm with walks blocked and the log full
@@ -1914,10 +2086,10 @@ module khamsin_tbu_tb;
       if (!found) begin
         fail($sformatf("the held fill never went onto walk_fill (%0d cycles)", count));
       end
-      // Keep a request presented on every port through the reset: the ports may take two more
+      // Keep a request presented on every port through the reset: the ports may take three more
       for (int p = 0; p < 8; p++) begin
         directed[p].delete();
-        for (int j = 0; j < 3; j++) begin
+        for (int j = 0; j < 4; j++) begin
           directed[p].push_back(make_request(page_va(random_vpn[p], 12'(j)), 6'(p), 8'd0, 2'd0, 1'b1, 1'b0, 6'd0));
         end
         port_mode[p] = MODE_DIRECTED;
@@ -1960,9 +2132,9 @@ module khamsin_tbu_tb;
       for (int p = 0; p < 8; p++) begin
         if (first_ready_cycle[p] < 0) begin
           fail($sformatf("port %0d: req_ready still 0 30 cycles after rst_n rose", p));
-        end else if (first_ready_cycle[p] != first_ready_cycle[0] || first_ready_cycle[p] - rst_rise_cycle > 8) begin
-          fail($sformatf("port %0d: first request accepted %0d edges after rst_n rose (port 0: %0d)", p,
-                         first_ready_cycle[p] - rst_rise_cycle, first_ready_cycle[0] - rst_rise_cycle));
+        end else if (first_ready_cycle[p] != rst_rise_cycle + RELEASE_CYCLES + 1) begin
+          fail($sformatf("port %0d: req_ready first 1 at edge %0d after rst_n rose, expected edge %0d", p,
+                         first_ready_cycle[p] - rst_rise_cycle, RELEASE_CYCLES + 1));
         end
       end
       $display("first requests accepted %0d edges after rst_n rose", first_ready_cycle[0] - rst_rise_cycle);
@@ -2421,7 +2593,7 @@ module khamsin_tbu_tb;
     end
     random = new(64'(seed) * 64'h2545F4914F6CDD1D + 64'd7);
     if (!$value$plusargs("miss_depth=%d", depth)) begin
-      depth = 24;
+      depth = 8;
     end
     model = new(64'(seed) * 64'h9E3779B97F4A7C15 + 64'd11, depth);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

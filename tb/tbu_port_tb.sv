@@ -25,6 +25,9 @@ module tbu_port_tb;
   import tbu_port_tb_pkg::*;
 
   localparam int MISS_DEPTH = 8;
+  localparam int RESERVE = 5;
+  localparam int MARKS = 6;
+  localparam int MARCH_CYCLES = 640;
   localparam longint WATCHDOG_CYCLES = 200000;
 
   // Ready modes
@@ -98,7 +101,8 @@ module tbu_port_tb;
   bit started;
   bit in_reset;
   longint release_edge;
-  bit ready_after_reset;
+  logic rst_n_before;
+  logic rst_n_before2;
   int bench_errors;
   int bench_messages;
 
@@ -135,6 +139,7 @@ module tbu_port_tb;
 
   // Observations
   longint responses_total;
+  longint hit_answers;
   longint walks_total;
   longint fills_total;
   longint update_pulses;
@@ -153,6 +158,9 @@ module tbu_port_tb;
   longint window_walks;
   longint bist_start_edge;
   bit bist_seen_start;
+  longint walk_edge[32];
+  longint walk_fill_edge[32];
+  bit [41:0] walk_page[32];
 
   // Random numbers (own generator, so runs repeat on any simulator)
   bit [63:0] random_state;
@@ -219,7 +227,19 @@ module tbu_port_tb;
     rsp_waiting = 0;
     miss_waiting = 0;
     fault_waiting = 0;
-    ready_after_reset = 0;
+    for (int i = 0; i < 32; i++) walk_edge[i] = -1;
+  endfunction
+
+  // Entries that certainly held a walk after the previous edge
+  // An entry is allocated at least two edges before its walk transfer and
+  // replays no sooner than two edges after its fill, so it was in use after
+  // edge t-1 if its walk left by edge t and its fill came at t-2 or later.
+  function automatic int entries_waiting();
+    int n = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (walk_edge[i] >= 0 && walk_edge[i] <= cycle && (walk_fill_edge[i] < 0 || walk_fill_edge[i] >= cycle - 2)) n++;
+    end
+    return n;
   endfunction
 
   // Sample every port at the edge, before anything changes
@@ -228,30 +248,34 @@ module tbu_port_tb;
     bit miss_take;
     bit fault_take;
 
-    if (rst_n !== 1'b1) begin
-      if (!in_reset) begin
-        in_reset = 1;
-        on_reset();
-      end else begin
-        check(req_ready === 1'b0, "req_ready high in reset");
-        check(rsp_valid === 1'b0, "rsp_valid high in reset");
-        check(miss_valid === 1'b0, "miss_valid high in reset");
-        check(fault_valid === 1'b0, "fault_valid high in reset");
-        check(dn_ready === 1'b0, "dn_ready high in reset");
-        check(update_done === 1'b0 && invalidate_done === 1'b0 && bist_done === 1'b0, "done pulse in reset");
+    // The partition registers rst_n once: its registers reset at the edge after
+    // each edge with rst_n low, so its outputs show reset values one edge later
+    if (rst_n_before2 !== 1'b1) begin
+      check(req_ready === 1'b0, "req_ready high in reset");
+      check(rsp_valid === 1'b0, "rsp_valid high in reset");
+      check(miss_valid === 1'b0, "miss_valid high in reset");
+      check(fault_valid === 1'b0, "fault_valid high in reset");
+      check(dn_ready === 1'b0, "dn_ready high in reset");
+      check(update_done === 1'b0 && invalidate_done === 1'b0 && bist_done === 1'b0, "done pulse in reset");
+      check(bist_fail === 5'd0, "bist_fail not cleared by reset");
+      rsp_waiting = 0;
+      miss_waiting = 0;
+      fault_waiting = 0;
+      if (in_reset && rst_n_before === 1'b1) begin
+        in_reset = 0;
+        release_edge = cycle;
       end
       return;
     end
 
-    if (in_reset) begin
-      in_reset = 0;
-      release_edge = cycle;
-    end
-    if (req_ready === 1'b1) ready_after_reset = 1;
-    if (cycle == release_edge + 3 && !ready_after_reset && !model.bist_running)
-      fail("req_ready not high within three cycles of the reset release");
-    if (cycle > release_edge + 3 && dn_ready !== 1'b1 && model.pending_operations() < 5)
+    // Out of reset one cycle after rst_n rises, with req_ready from a register
+    if (cycle == release_edge + 1 && req_ready !== 1'b1) fail("req_ready not high two cycles after rst_n rose");
+    if (dn_ready !== 1'b1 && model.pending_operations() < MARKS)
       fail($sformatf("dn_ready low with %0d drain marks pending", model.pending_operations()));
+
+    // The miss queue keeps back one entry for each lookup that can follow a request
+    if (req_ready === 1'b1 && entries_waiting() > MISS_DEPTH - RESERVE)
+      fail($sformatf("req_ready high while %0d miss-queue entries wait for walks", entries_waiting()));
 
     // Outputs hold their transfer until it is taken
     if (rsp_waiting && (rsp_valid !== 1'b1 || rsp_data !== rsp_last)) fail("rsp_valid or rsp_data changed before the transfer");
@@ -278,6 +302,7 @@ module tbu_port_tb;
       end
       model.response(cycle, rsp_data);
       responses_total++;
+      if (rsp_data[55] == 1'b0) hit_answers++;
       if (window_open) window_responses++;
     end else if (window_open) begin
       window_gaps++;
@@ -291,6 +316,9 @@ module tbu_port_tb;
       tb_fill f = new();
       bit [41:0] page = {miss_data[41:36], miss_data[35:0]};
       model.walk_request(cycle, miss_data);
+      walk_edge[miss_data[46:42]] = cycle;
+      walk_fill_edge[miss_data[46:42]] = -1;
+      walk_page[miss_data[46:42]] = page;
       f.message = pages.fill_for(miss_data);
       if (chance(30)) f.message[2:0] = 3'(below(8));
       f.due = walker_hold || (hold_page_valid && hold_page == page) ? NEVER :
@@ -307,7 +335,11 @@ module tbu_port_tb;
     // Messages taken on dn
     if (dn_valid === 1'b1 && dn_ready === 1'b1) begin
       model.dn_message(cycle, dn_data);
-      if (dn_data[95:93] == 3'(OP_FILL)) fills_total++;
+      if (dn_data[95:93] == 3'(OP_FILL)) begin
+        fills_total++;
+        if (walk_edge[dn_data[7:3]] >= 0 && walk_fill_edge[dn_data[7:3]] < 0 && walk_page[dn_data[7:3]] == dn_data[49:8])
+          walk_fill_edge[dn_data[7:3]] = cycle;
+      end
       if (dn_data[95:93] == 3'(OP_BIST)) begin
         bist_start_edge = cycle;
         bist_seen_start = 1;
@@ -328,6 +360,10 @@ module tbu_port_tb;
       bist_pulses++;
       last_bist_pulse = cycle;
       check(bist_fail === 5'd0, $sformatf("bist_fail %b after BIST", bist_fail));
+      // Ten March C- operations on each of the 64 rows, one each cycle
+      check(cycle - bist_start_edge > MARCH_CYCLES,
+            $sformatf("bist_done %0d cycles after the BIST start, shorter than a March C- of %0d cycles",
+                      cycle - bist_start_edge, MARCH_CYCLES));
       model.bist_done(cycle);
     end
 
@@ -441,7 +477,14 @@ module tbu_port_tb;
     if (started) begin
       monitor();
       drive();
+      // Take the reset after this edge's transfers, at the edge where the registers see it
+      if (rst_n_before !== 1'b1 && !in_reset) begin
+        in_reset = 1;
+        on_reset();
+      end
     end
+    rst_n_before2 = rst_n_before;
+    rst_n_before = rst_n;
   end
 
   // Test helpers
@@ -573,8 +616,13 @@ module tbu_port_tb;
     cycle = 0;
     started = 0;
     in_reset = 0;
-    release_edge = 0;
-    ready_after_reset = 0;
+    release_edge = -10;
+    rst_n_before = 1'b0;
+    rst_n_before2 = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      walk_edge[i] = -1;
+      walk_fill_edge[i] = -1;
+    end
     bench_errors = 0;
     bench_messages = 0;
     req_current = null;
@@ -597,6 +645,7 @@ module tbu_port_tb;
     miss_waiting = 0;
     fault_waiting = 0;
     responses_total = 0;
+    hit_answers = 0;
     walks_total = 0;
     fills_total = 0;
     update_pulses = 0;

@@ -1,5 +1,9 @@
 // Partition tests
 
+  // Orders in which the four ways of a full set are used before an eviction
+  localparam int VICTIM_ORDERS[8][4] = '{'{0, 1, 2, 3}, '{0, 2, 3, 1}, '{3, 2, 1, 0}, '{1, 3, 0, 2},
+                                         '{2, 0, 1, 3}, '{3, 1, 2, 0}, '{2, 3, 0, 1}, '{1, 0, 2, 3}};
+
   // Response fields of an answered request
   function automatic bit [3:0] fault_of(tb_request item);
     return item.response[51:48];
@@ -281,6 +285,59 @@
       wait_quiet("replacement");
     end
 
+    // Exact tree-PLRU victim after every way is used in a known order
+    // An emptied set fills its ways 0 to 3 in install order, and the tree pairs
+    // ways 0 and 1 and ways 2 and 3: the victim is the earlier used way of the
+    // pair that does not hold the way used last.
+    $display("fill: victim order");
+    for (int trial = 0; trial < 8; trial++) begin
+      int set = 41 + trial;
+      int order[4];
+      int last;
+      int victim;
+      bit [35:0] resident[$];
+      bit [5:0] resident_ctx[$];
+      bit [35:0] newcomer;
+      tb_request probe;
+      for (int i = 0; i < 4; i++) order[i] = VICTIM_ORDERS[trial][i];
+      last = order[3];
+      victim = -1;
+      for (int i = 0; i < 3; i++) if ((order[i] >> 1) != (last >> 1) && victim < 0) victim = order[i];
+      resident.delete();
+      resident_ctx.delete();
+      invalidate(SCOPE_ALL, 6'd0, 36'd0);
+      wait_ops("victim order clear");
+      for (int w = 0; w < 4; w++) begin
+        resident.push_back(page_in_set(set, w, 28));
+        resident_ctx.push_back(6'((w + trial) % 4));
+        probe = send(page_va(resident[w]), resident_ctx[w], 2'(ACCESS_READ), 1'b1);
+        wait_quiet("victim order warm");
+        check(walked_of(probe), "victim order: page of an emptied set answered from the TLB");
+      end
+      for (int i = 0; i < 4; i++) begin
+        probe = send(page_va(resident[order[i]], 12'(16 * i)), resident_ctx[order[i]], 2'(ACCESS_READ), 1'b1);
+        wait_answered(probe, "victim order touch");
+        check(!walked_of(probe), $sformatf("victim order trial %0d: way %0d missed before the eviction", trial, order[i]));
+      end
+      newcomer = page_in_set(set, 0, 29);
+      probe = send(page_va(newcomer), 6'(trial % 4), 2'(ACCESS_READ), 1'b1);
+      wait_quiet("victim order fill");
+      probe = send(page_va(newcomer, 12'h80), 6'(trial % 4), 2'(ACCESS_READ), 1'b1);
+      wait_answered(probe, "victim order newcomer");
+      check(!walked_of(probe), $sformatf("victim order trial %0d: the new page was not installed", trial));
+      for (int w = 0; w < 4; w++) begin
+        if (w == victim) continue;
+        probe = send(page_va(resident[w], 12'h90), resident_ctx[w], 2'(ACCESS_READ), 1'b1);
+        wait_answered(probe, "victim order survivor");
+        check(!walked_of(probe), $sformatf("victim order trial %0d (use order %0d %0d %0d %0d): way %0d evicted, expected way %0d",
+                                           trial, order[0], order[1], order[2], order[3], w, victim));
+      end
+      probe = send(page_va(resident[victim], 12'ha0), resident_ctx[victim], 2'(ACCESS_READ), 1'b1);
+      wait_answered(probe, "victim order victim");
+      check(walked_of(probe), $sformatf("victim order trial %0d: way %0d stayed, expected it evicted", trial, victim));
+      wait_quiet("victim order");
+    end
+
     // Walk faults, with joins and speculative requests
     $display("fill: walk faults");
     for (int f = 1; f <= 3; f++) begin
@@ -479,6 +536,57 @@
       table_write(TABLE_CONTEXT, ctx, context_row(1'b1, vm_of(ctx)));
       wait_quiet("behind fill");
     end
+
+    // Context clear in the cycle of an install's write slot
+    // The clear must judge the way by the context being installed, so that a
+    // covered install is dropped and an install of another context is kept,
+    // whatever context the way held before.
+    $display("invalidate: context clear at an install's write slot");
+    for (int round = 0; round < 2; round++) begin
+      bit covered = (round == 0);
+      bit [5:0] ctx = covered ? 6'd2 : 6'd3;
+      bit [95:0] held_message;
+      invalidate(SCOPE_ALL, 6'd0, 36'd0);
+      wait_ops("write slot clear");
+      if (covered) begin
+        for (int w = 0; w < 4; w++) begin
+          void'(send(page_va(page_in_set(58, w, 31)), 6'd1, 2'(ACCESS_READ), 1'b1));
+          wait_quiet("write slot warm");
+        end
+      end
+      vpn = page_in_set(58, 1, 32 + round);
+      walker_hold = 1;
+      a = send(page_va(vpn, 12'h0e0), ctx, 2'(ACCESS_READ), 1'b1);
+      wait_walk_for(ctx, vpn, 1, "write slot walk");
+      tick(4);
+      held_message = '0;
+      for (int k = walker_queue.size() - 1; k >= 0; k--) begin
+        if (walker_queue[k].message[49:44] == ctx && walker_queue[k].message[43:8] == vpn) begin
+          held_message = walker_queue[k].message;
+          walker_queue.delete(k);
+        end
+      end
+      walker_hold = 0;
+      // A covered waiter walks again; its second walk faults, so that it installs nothing
+      if (covered) pages.set_walk_fault(ctx, vpn, 2'd1);
+      // Send the fill, a reserved message and the clear on three edges in a row,
+      // so that the clear takes effect with the install's write slot
+      top_queue.push_back(held_message);
+      top_queue.push_back({3'd4, 93'd0});
+      invalidate(SCOPE_CONTEXT, 6'd2, 36'd0);
+      wait_ops("write slot clear");
+      wait_answered(a, "write slot fill");
+      wait_quiet("write slot");
+      if (covered) pages.remap(ctx, vpn);
+      b = send(page_va(vpn, 12'h0f0), ctx, 2'(ACCESS_READ), 1'b1);
+      wait_answered(b, "write slot probe");
+      if (covered)
+        check(walked_of(b) && ppn_of(b) == pages.translate(ctx, vpn).ppn,
+              "write slot: an install covered by a context clear in its write slot stayed in the TLB");
+      else
+        check(!walked_of(b), "write slot: an install of another context was lost to a context clear in its write slot");
+      wait_quiet("write slot probe");
+    end
   endtask
 
   // Drain rule under response backpressure
@@ -582,10 +690,15 @@
   task automatic test_queue_full();
     bit [35:0] vpns[$];
     bit [5:0] ctxs[$];
+    tb_request hits[$];
+    tb_request burst[$];
     int max_walks = 0;
-    longint hits_while_full = 0;
+    int taken = 0;
+    longint hits_while_waiting = 0;
     longint low_while_full = 0;
     longint answered_before;
+    int open_entries = MISS_DEPTH - RESERVE;
+    int waited;
 
     setup_contexts(2, "queue tables");
     for (int i = 0; i < 8; i++) begin
@@ -593,7 +706,48 @@
       ctxs.push_back(6'(i % 2));
     end
     warm_pages(vpns, ctxs, "queue warm");
+    tick(30);
 
+    // Hold three walks, the most that leaves requests flowing, then stream hits
+    $display("queue: hits with %0d walks waiting", open_entries);
+    walker_hold = 1;
+    for (int i = 0; i < open_entries; i++) void'(send(page_va(page_in_set(i * 8 + 1, 1, 50)), 6'(i % 2), 2'(ACCESS_READ), 1'b1));
+    wait_walks(open_entries, "queue hold");
+    tick(20);
+    check(model.walks_outstanding() == open_entries, $sformatf("queue: %0d walks held, expected %0d", model.walks_outstanding(), open_entries));
+    for (int i = 0; i < 40; i++) hits.push_back(send(page_va(vpns[i % 8], 12'(i)), ctxs[i % 8], 2'(ACCESS_READ), 1'b1));
+    waited = 0;
+    while (hits[39].answered < 0 && model.walks_outstanding() == open_entries && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    check(hits[39].answered >= 0 && model.walks_outstanding() == open_entries, "queue: hits did not finish while the walks were held");
+    check(hits[39].sent - hits[0].sent == 39,
+          $sformatf("queue: 40 hits took %0d cycles to be accepted with %0d entries in use", hits[39].sent - hits[0].sent + 1,
+                    open_entries));
+    foreach (hits[i]) check(hits[i].answered >= 0 && !walked_of(hits[i]) && fault_of(hits[i]) == 4'(FAULT_NONE),
+                            "queue: a hit was not answered from the TLB while walks were held");
+
+    // A fourth miss stops requests; the lookups already behind it fill the queue exactly
+    $display("queue: burst of misses");
+    for (int i = 0; i < 2 * RESERVE; i++)
+      burst.push_back(send(page_va(page_in_set(i * 4 + 2, 2, 51)), 6'(i % 2), 2'(ACCESS_READ), 1'b1));
+    for (int i = 0; i < 8; i++) burst.push_back(send(page_va(vpns[i], 12'h40), ctxs[i], 2'(ACCESS_READ), 1'b1));
+    tick(120);
+    foreach (burst[i]) if (burst[i].sent >= 0) taken++;
+    check(model.walks_outstanding() == MISS_DEPTH,
+          $sformatf("queue: %0d walks outstanding after a burst of misses, expected MISS_DEPTH %0d", model.walks_outstanding(),
+                    MISS_DEPTH));
+    check(taken == RESERVE, $sformatf("queue: %0d requests of the burst taken with %0d entries in use, expected %0d", taken,
+                                       open_entries, RESERVE));
+    check(req_ready === 1'b0, "queue: req_ready high with the miss queue full");
+    walker_hold = 0;
+    release_walks();
+    wait_quiet("queue burst");
+    foreach (burst[i]) check(burst[i].answered >= 0, "queue: a request of the burst was never answered");
+
+    // Random traffic behind a slow walker
+    $display("queue: slow walker");
     walk_delay_min = 150;
     walk_delay_max = 320;
     for (int i = 0; i < 300; i++) begin
@@ -607,24 +761,22 @@
       end
     end
     while (req_queue.size() > 0 || req_presented || model.outstanding_requests() > 0) begin
-      answered_before = responses_total;
+      int walks_before = model.walks_outstanding();
+      answered_before = hit_answers;
       tick();
       if (model.walks_outstanding() > max_walks) max_walks = model.walks_outstanding();
-      if (model.walks_outstanding() >= 8) begin
-        hits_while_full += responses_total - answered_before;
-        if (req_ready !== 1'b1) low_while_full++;
-      end
+      if (walks_before > 0 && walks_before <= open_entries) hits_while_waiting += hit_answers - answered_before;
+      if (entries_waiting() > open_entries && req_ready !== 1'b1) low_while_full++;
       if (cycle > 60000) break;
       miss_mode = (cycle / 500) % 2 ? READY_RANDOM : READY_HIGH;
       miss_percent = 40;
     end
     miss_mode = READY_HIGH;
     wait_quiet("queue full");
-    $display("queue: at most %0d walks outstanding, %0d answers while 8 or more were out, req_ready low %0d cycles there",
-             max_walks, hits_while_full, low_while_full);
-    check(max_walks >= 10, $sformatf("queue: only %0d walks outstanding at once", max_walks));
+    $display("queue: at most %0d walks outstanding, %0d hits answered while 1 to %0d walks waited, req_ready low %0d cycles with more waiting",
+             max_walks, hits_while_waiting, open_entries, low_while_full);
     check(max_walks <= MISS_DEPTH, $sformatf("queue: %0d walks outstanding", max_walks));
-    check(hits_while_full > 0, "queue: no hit answered while misses waited");
+    check(hits_while_waiting > 0, "queue: no hit answered while misses waited");
     check(low_while_full > 0, "queue: req_ready never fell with the queue filling");
   endtask
 
@@ -685,13 +837,16 @@
     check_fault_balance("storm random ready", 1'b1);
 
     // Records keep flowing while walk requests are held back
+    // Only three misses wait, because a fourth entry in use stops every request.
     $display("storm: walks held");
     miss_mode = READY_LOW;
     records_at_start = records_total;
-    for (int i = 0; i < 6; i++) void'(send(page_va(page_in_set(i, 2, 40)), 6'(i % 4), 2'(ACCESS_READ), 1'b1));
+    for (int i = 0; i < MISS_DEPTH - RESERVE; i++) void'(send(page_va(page_in_set(i, 2, 40)), 6'(i % 4), 2'(ACCESS_READ), 1'b1));
     for (int i = 0; i < 20; i++) void'(send(page_va(vpns[i]), 6'd41, 2'(ACCESS_READ), 1'b1));
     tick(80);
-    check(records_total - records_at_start >= 15, "storm: fault records held back behind walk requests");
+    check(miss_valid === 1'b1 && model.walks_outstanding() == 0, "storm: no walk request waiting with miss_ready low");
+    check(records_total - records_at_start == 20,
+          $sformatf("storm: %0d of 20 fault records left while walk requests were held", records_total - records_at_start));
     miss_mode = READY_HIGH;
     wait_quiet("storm walks held");
 
@@ -881,12 +1036,14 @@
       held_ctx = held_fill[49:44];
       $display("reset: rst_n low at cycle %0d with %0d outstanding, %0d walks", cycle, model.outstanding_requests(),
                model.walks_outstanding());
+      // The partition still takes transfers at the first two edges with rst_n low,
+      // so the fill is presented from the third on, when dn_ready is already low
       rst_n = 1'b0;
-      tick(1);
+      tick(2);
       top_queue.delete();
       top_queue.push_front(held_fill);
       pages.remap(held_ctx, held_vpn);
-      tick(3);
+      tick(2);
       check(req_presented, "reset: no request presented through the reset");
       first = req_current;
       rst_n = 1'b1;
@@ -921,7 +1078,11 @@
     bit [35:0] vpns[$];
     bit [5:0] ctxs[$];
     tb_request during;
+    tb_request held[$];
     longint pulses_before;
+    longint start_before;
+    longint idle_latency;
+    longint last_pulse;
     int waited;
     int walks_before[$];
 
@@ -983,6 +1144,61 @@
       void'(send(page_va(vpns[j], 12'(i)), ctxs[j], 2'(below(4)), 1'(below(2))));
     end
     wait_quiet("bist traffic");
+
+    // Time a start that finds the partition idle
+    $display("bist: idle start");
+    top_queue.push_back(bist_message());
+    pulses_before = bist_pulses;
+    waited = 0;
+    while (bist_pulses == pulses_before && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    check(bist_pulses == pulses_before + 1, "bist: no bist_done after an idle start");
+    idle_latency = last_bist_pulse - bist_start_edge;
+    $display("bist: idle start took %0d cycles", idle_latency);
+
+    // Start behind two drain marks that wait for held responses
+    // The marks are done at the edge that drives the last pulse, one edge before
+    // it is seen here, and an idle start spends two cycles in the dn register
+    // and the BIST control, so the March test must end no sooner than
+    // idle_latency - 3 cycles after the last pulse is seen.
+    $display("bist: start behind drain marks");
+    setup_contexts(4, "bist tables for marks");
+    warm_pages(vpns[0:7], ctxs[0:7], "bist marks warm");
+    tick(30);
+    held.delete();
+    rsp_mode = READY_LOW;
+    for (int i = 0; i < 4; i++) held.push_back(send(page_va(vpns[i], 12'(i * 4)), ctxs[i], 2'(ACCESS_READ), 1'b1));
+    tick(14);
+    table_write(TABLE_S1, 5, S1_ALL);
+    invalidate(SCOPE_CONTEXT, 6'd40, 36'd0);
+    top_queue.push_back(bist_message());
+    pulses_before = bist_pulses;
+    start_before = bist_start_edge;
+    waited = 0;
+    while (bist_start_edge == start_before && waited < 200) begin
+      tick();
+      waited++;
+    end
+    tick(30);
+    check(model.pending_operations() == 2, $sformatf("bist marks: %0d drain marks pending, expected 2", model.pending_operations()));
+    check(bist_pulses == pulses_before, "bist marks: bist_done while responses and drain marks were held");
+    rsp_mode = READY_HIGH;
+    waited = 0;
+    while (bist_pulses == pulses_before && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    check(bist_pulses == pulses_before + 1, "bist marks: no bist_done");
+    last_pulse = (last_update_pulse > last_invalidate_pulse) ? last_update_pulse : last_invalidate_pulse;
+    foreach (held[i]) check(held[i].answered >= 0 && held[i].answered < last_bist_pulse, "bist marks: held request not answered before bist_done");
+    check(last_pulse > bist_start_edge && model.pending_operations() == 0, "bist marks: drain marks not completed after the start");
+    $display("bist: last completion pulse at %0d, bist_done at %0d", last_pulse, last_bist_pulse);
+    check(last_bist_pulse - last_pulse >= idle_latency - 3,
+          $sformatf("bist marks: bist_done %0d cycles after the last drain pulse, a March test takes %0d", last_bist_pulse - last_pulse,
+                    idle_latency - 3));
+    setup_contexts(4, "bist tables last");
   endtask
 
   // Case A: a returned translation waiting for a credit is taken away by an invalidation
