@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 -include flow/flow.mk
+-include flow/checks.mk
+-include flow/backend_port.mk
+-include flow/backend_top.mk
 
 .PHONY: help ci model function-port function-top
 

@@ -1,0 +1,58 @@
+# Top placement, clock tree, routing and GDS
+
+TOP_THREADS ?= 6
+TOP_STAGE_ENV = $(TOP_ENV) NUM_CORES=$(TOP_THREADS) PARTITION_VIEWS=$(PORT_DIR)
+
+# Run one top stage with the top's thread count
+define top_stage
+	mkdir -p $(TOP_DIR)/logs
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) $(TOP_STAGE_ENV) $(2) \
+	  /usr/bin/time -f '$(basename $(1)) %e s, %M kB' \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(STAGES)/$(1) \
+	  > $(TOP_DIR)/logs/$(basename $(1)).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/$(basename $(1)).log; exit 1; }
+	tail -1 $(TOP_DIR)/logs/$(basename $(1)).log
+endef
+
+.PHONY: place-top cts-top route-top final-top gds-top signoff-top-layout
+
+place-top: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(STAGES)/top_place.tcl
+	$(call top_stage,top_place.tcl)
+
+# Clock tree: trunk, H-tree, column and hub trees balanced to the partitions
+cts-top: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(STAGES)/top_cts.tcl $(STAGES)/top_corners.tcl
+	$(call top_stage,top_cts.tcl)
+
+# Global route with repair, then detailed route
+route-top: $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(STAGES)/top_route.tcl
+	mkdir -p $(TOP_DIR)/reports
+	$(call top_stage,top_route.tcl)
+
+# Fill, netlist, parasitics and final timing
+final-top: $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(STAGES)/top_final.tcl
+	$(call top_stage,top_final.tcl)
+
+# GDS, streamed beside the DEF with the platform's layer map. The
+# partition's GDS is merged once it exists; without it the partitions stay
+# empty cells and the GDS is incomplete.
+TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_IN = $(TOP_ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(TOP_ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds $(wildcard $(PORT_DIR)/6_final.gds)
+gds-top: $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_ASAP7)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) \
+	  --lef-files $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef $(TOP_ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(TOP_ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PORT_DIR)/tbu_port.lef
+	cd $(TOP_DIR) && GDS_ALLOW_EMPTY='tbu_port|fake.*' /usr/bin/time -f 'gds %e s, %M kB' klayout -zz \
+	  -rd design_name=khamsin_tbu -rd in_def=6_final.def -rd seal_file= \
+	  -rd layer_map= \
+	  -rd in_files="$(TOP_GDS_IN)" \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	tail -1 $(TOP_DIR)/logs/gds.log

@@ -1,0 +1,310 @@
+# Top placement with scan chains
+
+source [file dirname [info script]]/setup.tcl
+read_db $results/2_pdn.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Leave the shift enable free, so that it gets its buffer tree and the shift
+# paths get hold repair. The enable is static in both modes and sign-off
+# holds it by case analysis, so its own paths are left out of repair.
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the partitions and the channels between them
+set partitions [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tbu_port" && [regexp {^u_port(\d)$} [$inst getName] -> index]} {
+    dict set partitions $index $inst
+  }
+}
+proc box_um {box} {
+  global dbu
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set halo 1.0
+lassign [box_um [[dict get $partitions 0] getBBox]] channel_x0 - - channel_y0
+set channel_y0 [expr {$channel_y0 + $halo}]
+lassign [box_um [[dict get $partitions 1] getBBox]] - channel_y1
+set channel_y1 [expr {$channel_y1 - $halo}]
+set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [box_um [[dict get $partitions [expr {2 * $column}]] getBBox]] x0 - x1
+  lappend columns [list $x0 $x1]
+}
+lassign [lindex $columns 1] - spine_x0
+lassign [lindex $columns 2] spine_x1
+set spine_x0 [expr {$spine_x0 + $halo}]
+set spine_x1 [expr {$spine_x1 - $halo}]
+lassign [box_um [$block getDieArea]] - - die_width die_height
+puts [format "top_place: middle channel y %.3f to %.3f um, middle vertical channel x %.3f to %.3f um" \
+  $channel_y0 $channel_y1 $spine_x0 $spine_x1]
+
+# Split the reset register that synthesis shared between the hub and the
+# four column nodes. Each column gets its own register and inverter back,
+# so the partitions' rst_n starts next to their pins.
+set reset_net [$block findNet hub_reset_n]
+set net $reset_net
+set reset_flop ""
+while {$reset_flop eq ""} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[$driver findITerm QN] ne "NULL"} {
+      set reset_flop $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+$reset_flop rename {hub_reset_n$_DFF_P_}
+set reset_d [[$reset_flop findITerm D] getNet]
+set reset_clk [[$reset_flop findITerm CLK] getNet]
+for {set column 0} {$column < 4} {incr column} {
+  set flop [odb::dbInst_create $block [$reset_flop getMaster] "u_column$column.port_rst_n\$_DFF_P_"]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "u_column$column.port_rst_n_inverter"]
+  set qn [odb::dbNet_create $block "u_column$column.port_rst_n_inverted"]
+  set out [odb::dbNet_create $block "u_column$column.port_rst_n"]
+  [$flop findITerm D] connect $reset_d
+  [$flop findITerm CLK] connect $reset_clk
+  [$flop findITerm QN] connect $qn
+  [$inverter findITerm A] connect $qn
+  [$inverter findITerm Y] connect $out
+  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    set pin [[dict get $partitions $index] findITerm rst_n]
+    $pin disconnect
+    $pin connect $out
+  }
+}
+puts "top_place: reset register split into hub and four column registers"
+
+# Swap every plain flop for the scan flop of its drive strength. The scan
+# flop has two more pins, so odb's swapMaster refuses it (ODB-0045): the flop
+# is rebuilt in place under its own name instead.
+set scan_enable [$block findNet scan_enable]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} continue
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set flop [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $scan_master $flop]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "top_place: $swapped flops swapped for scan flops"
+global_connect
+
+# Make an inclusive region with one group, and fill it with the cells whose
+# names, read without their escapes, match one of the expressions
+proc make_region {name box expressions} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach expression $expressions {
+      if {[regexp $expression $plain]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "top_place: region %s (%.1f %.1f %.1f %.1f) holds %d cells" $name {*}$box $count]
+}
+
+# Put each column node's registers in the middle channel between its
+# partitions, those of each partition in a band next to it. The strip
+# between the bands is left to logic, buffers and what the two share (the
+# walk select and the records to the fault log).
+set hub_x0 [expr {$spine_x0 - 8.0}]
+set hub_x1 [expr {$spine_x1 + 8.0}]
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex $columns $column] x0 x1
+  set x0 [expr {max($x0 + $halo, $column == 2 ? $hub_x1 : 0)}]
+  set x1 [expr {min($x1 - $halo, $column == 1 ? $hub_x0 : $die_width)}]
+  make_region column${column}_bottom [list $x0 $channel_y0 $x1 [expr {$channel_middle - 1.5}]] \
+    [list "^u_column$column\\.(g_\\w+\\\[0\\\]|\\w+_pulse\\\[0\\\]|fault_in_valid\\\[0\\\]|bist_fail_held\\\[\[0-4\]\\\])"]
+  make_region column${column}_top [list $x0 [expr {$channel_middle + 1.5}] $x1 $channel_y1] \
+    [list "^u_column$column\\.(g_\\w+\\\[1\\\]|\\w+_pulse\\\[1\\\]|fault_in_valid\\\[1\\\]|bist_fail_held\\\[\[5-9\]\\\])"]
+}
+
+# Put the hub at the die centre, in the middle vertical channel between the
+# middle channel and the walker pins
+make_region hub [list $spine_x0 [expr {$channel_y1 + 2.0}] $spine_x1 [expr {$die_height - 40.0}]] \
+  {^(u_miss_arbiter|u_fill_distribution|u_update_sequencer|u_fault_log|u_bist_control|u_command_bridge|hub_reset_n)}
+
+# Put the ring node in the middle vertical channel near the south entry
+make_region ring [list $spine_x0 1.0 $spine_x1 60.0] {^(u_ring_node|u_ring_reset_sync)\.}
+
+# Keep the DMA buses whole: each runs straight down on M7 from its north pin
+# over a partition to its partition pin, where no repeater can stand
+set buses 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^p\d_(req|rsp)_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    $net setDoNotTouch 1
+    incr buses
+  }
+}
+puts "top_place: $buses DMA bus nets kept whole"
+
+# Spread the cells. Timing-driven placement is left off: its buffering
+# stopped on a repeater of its own (RSZ-2008, wire step options empty).
+global_placement -density 0.55 -pad_left 1 -pad_right 1
+
+# Drop the regions once the cells have their places, so that legalization
+# and the repair buffers of later stages may use the whole channel
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+write_db $results/3_1_global.odb
+
+# Put each column's reset register between the rst_n pins of its partitions
+for {set column 0} {$column < 4} {incr column} {
+  set xs {}
+  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    lassign [box_um [[[dict get $partitions $index] findITerm rst_n] getBBox]] x0 - x1
+    lappend xs [expr {($x0 + $x1) / 2}]
+  }
+  set x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  place_inst -name "u_column$column.port_rst_n\$_DFF_P_" -location [list $x $channel_middle] -status PLACED
+  place_inst -name "u_column$column.port_rst_n_inverter" -location [list [expr {$x + 1.5}] $channel_middle] -status PLACED
+}
+
+# Find the clock port behind a clock pin, through clock gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || [$gate findITerm CLK] eq "NULL"} break
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# Order each clock's scan flops along a serpentine in 5 um columns
+set flops [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set source [clock_source $inst]
+  if {![dict exists $flops $source]} { error "scan flop [$inst getName] has clock '$source'" }
+  lassign [$inst getLocation] x y
+  set bin [expr {int($x / (5.0 * $dbu))}]
+  set key [expr {$bin % 2 ? -$y : $y}]
+  dict lappend flops $source [list $bin $key [$inst getName] $inst]
+}
+
+# Follow each first synchronizer stage by its second, so that no stage one
+# feeds anything but its own stage two or ends a chain
+proc chain_order {entries} {
+  set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] {lindex $entry 3}]
+  set names [lmap inst $order {$inst getName}]
+  foreach inst $order {
+    if {![regexp {^(.*)\.sync_stage1\$} [$inst getName] -> prefix]} continue
+    set second [lsearch -glob $names "$prefix.q\$*"]
+    if {$second < 0} { set second [lsearch -glob $names "$prefix.sync_stage2\$*"] }
+    if {$second < 0} { error "no second stage for [$inst getName]" }
+    set stage2 [lindex $order $second]
+    set order [lreplace $order $second $second]
+    set names [lreplace $names $second $second]
+    set first [lsearch -exact $order $inst]
+    set order [linsert $order [expr {$first + 1}] $stage2]
+    set names [linsert $names [expr {$first + 1}] [$stage2 getName]]
+  }
+  return $order
+}
+
+# Stitch one chain from its scan_in port to its scan_out port. The RTL ties
+# the top's scan outputs low through a buffer, which now takes the last flop.
+proc stitch {chain order} {
+  global block
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set tie [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+    if {[llength [$tie getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+      odb::dbNet_destroy $tie
+    }
+  }
+  puts "top_place: chain $chain of [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
+# Cut the clk flops into chains 32 to 34 of equal length; chain 35 holds
+# the ring_clk flops
+set order [chain_order [dict get $flops clk]]
+set length [expr {int(ceil([llength $order] / 3.0))}]
+set first 0
+for {set chain 32} {$chain < 35} {incr chain} {
+  set last [expr {$chain == 34 ? [llength $order] - 1 : $first + $length - 1}]
+  if {[string match *.sync_stage1\$* [[lindex $order $last] getName]]} { incr last }
+  stitch $chain [lrange $order $first $last]
+  set first [expr {$last + 1}]
+}
+stitch 35 [chain_order [dict get $flops ring_clk]]
+
+# Give every tied input its own tie cell
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Leave the clock nets to the clock tree stage
+set_dont_touch [get_nets {clk ring_clk}]
+
+# Repair slew, capacitance and fanout, then setup, then legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement {600 200}
+check_placement -verbose
+report_design_area
+report_wns
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -digits 1 -group_path_count 10 -format end
+
+write_db $results/3_place.odb
