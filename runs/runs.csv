@@ -13,3 +13,6 @@ tbu_port_place_abc_area,placement,-0.0285,-0.2345,0.0129,0.0994,,9374
 khamsin_tbu_synthesis_with_port_rtl,synthesis (failed),,,,,,
 khamsin_tbu_synthesis,synthesis,,,,,,74384
 khamsin_tbu_floorplan,grid,,,,,,
+tbu_port_miss_depth_8,placement,-0.0068,-0.0330,-0.0073,,,7674
+khamsin_tbu_floorplan_550x300,grid,,,,,,
+ci_first_full,ci (17 min),,,,,,
