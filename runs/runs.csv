@@ -16,3 +16,12 @@ khamsin_tbu_floorplan,grid,,,,,,
 tbu_port_miss_depth_8,placement,-0.0068,-0.0330,-0.0073,,,7674
 khamsin_tbu_floorplan_550x300,grid,,,,,,
 ci_first_full,ci (17 min),,,,,,
+tbu_port_scan,scan,-0.0113,-0.0641,0.0032,,,
+tbu_port_cts_macro_bufx4,clock tree,-0.0237,-0.0406,0.0145,,,
+tbu_port_cts,clock tree,-0.0171,-0.2222,0.0145,,,
+tbu_port_grt,global route,-0.0531,-0.2405,0.0150,0,,
+tbu_port_route,final,-0.0470,-0.2612,0.0102,0,0,8721
+khamsin_tbu_place_regions,placement (failed DPL-0036),-0.636,-46.4,,,,
+khamsin_tbu_place,placement,-0.223,-23.8,,,,122311
+khamsin_tbu_cts_view_insertion,clock tree (2284 ps insertion from the placed view; before repair),-3.766,,-4.247,,,
+khamsin_tbu_cts,clock tree,-0.945,-613.0,-0.616,,,

@@ -4,9 +4,15 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/report.tcl
 read_db $results/5_route.odb
 
-# Fill every empty site, so each row is continuous for the DRC deck
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill every empty site, so each row is continuous for the DRC deck. Each
+# threshold flavour has its own implant, so each needs its own fillers.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $results/6_final.odb

@@ -6,6 +6,9 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Release the clock nets that placement left alone
+unset_dont_touch [get_nets {clk ring_clk}]
+
 # Leave the shift enable free, as in placement
 unset_case_analysis [get_ports scan_enable]
 set_false_path -from [get_ports scan_enable]
@@ -93,7 +96,7 @@ proc clock_buffer {name master x y input} {
 }
 
 # Run the trunk up the middle vertical channel from the pin to the root
-lassign [centre [lindex [[$block findBTerm clk] getBPins] 0 0]] - pin_y
+lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] - pin_y
 set trunk_master BUFx16f_ASAP7_75t_L
 set net $clock_net
 for {set stage 1} {$stage <= 3} {incr stage} {
@@ -137,9 +140,15 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx8_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx8_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# Repair slew and capacitance before the balance is measured. Run after it,
+# this repair sped the partitions' pins up by 760 ps and left every top
+# register that far late.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 
@@ -206,7 +215,8 @@ proc delay_ahead {name count} {
 }
 
 # Balance each column node to its partitions and the hub to all eight.
-# One buffer is tried first to learn the step, then the rest are added.
+# One buffer is tried first to learn the step, most of the rest go in at
+# once, and the last few one at a time.
 proc report_balance {stage} {
   set means [latencies]
   foreach group {column0 column1 column2 column3 hub} {
@@ -216,20 +226,37 @@ proc report_balance {stage} {
   }
   return $means
 }
-set means [report_balance before]
+proc lateness {group} {
+  set means [latencies]
+  set target [dict get $means [expr {$group eq "hub" ? "partitions" : "partitions[string index $group end]"}]]
+  return [expr {$target - [dict get $means $group]}]
+}
+report_balance before
 foreach group {column0 column1 column2 column3 hub} {
-  set column [string index $group end]
-  set target [dict get $means [expr {$group eq "hub" ? "partitions" : "partitions$column"}]]
-  set late [expr {$target - [dict get $means $group]}]
-  set lead_buffer [expr {$late > 0 ? "clk_$group" : "clk_partitions$column"}]
+  set late [lateness $group]
+  set lead_buffer [expr {$late > 0 ? "clk_$group" : "clk_partitions[string index $group end]"}]
   if {abs($late) < 5e-12 || ($group eq "hub" && $late < 0)} continue
   delay_ahead $lead_buffer 1
   estimate_parasitics -placement
-  set step [expr {abs($late) - abs([dict get [latencies] $group] - $target)}]
-  set count [expr {$step > 0 ? round(abs($late) / $step) - 1 : 0}]
-  if {$count > 0} { delay_ahead $lead_buffer $count }
-  estimate_parasitics -placement
-  puts [format "top_cts: %d delay buffers ahead of %s, %.1f ps each" [expr {$count + 1}] $lead_buffer [expr {1e12 * $step}]]
+  set sign [expr {$late > 0 ? 1 : -1}]
+  set left [expr {$sign * [lateness $group]}]
+  set step [expr {abs($late) - $left}]
+  set count 1
+  if {$step > 0 && $left / $step > 3} {
+    set bulk [expr {int($left / $step) - 2}]
+    delay_ahead $lead_buffer $bulk
+    incr count $bulk
+    estimate_parasitics -placement
+    set left [expr {$sign * [lateness $group]}]
+  }
+  while {$step > 0 && $left > $step / 2 && $count < 400} {
+    delay_ahead $lead_buffer 1
+    incr count
+    estimate_parasitics -placement
+    set left [expr {$sign * [lateness $group]}]
+  }
+  puts [format "top_cts: %d delay buffers ahead of %s, %.1f ps each, %.1f ps left" $count $lead_buffer \
+    [expr {1e12 * $step}] [expr {1e12 * $left}]]
 }
 detailed_placement
 estimate_parasitics -placement
