@@ -72,3 +72,31 @@ pins spread over 52.8 ps at SS (latency 226.7 to 279.5 ps, mean 252.3 ps) and
 gates' CLK pins as sinks. The macro clock pins arrive 35 to 62 ps before the
 register mean at SS and 18 to 36 ps at FF. Streaming reported no missing cell
 but the two fake macros, which ``GDS_ALLOW_EMPTY = fake.*`` allows.
+
+Sign-off
+--------
+
+``signoff run signoff/tbu_port.toml --out build/signoff/tbu_port`` ran whole,
+both modes, on this database and GDS. Its slack equals the flow's final
+figures (setup -47.049 ps at SS, hold +10.168 ps). It gave SIGNOFF FAIL with
+25 checks passed, among them drc, lvs, routing, clocks, electrical, gatesim,
+equiv and rtl, and these misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack setup/func/SS
+     - -47.0 ps, 22 of 10,410 endpoints, -261 ps in all (``u_lookup.p2_victim[3]``)
+   * - ir drop/VDD, drop/VSS
+     - 1.14% and 1.10% against 0.6%, at ``u_s2_table.u_macro`` (116.9, 65.3 um)
+   * - structure constant_output
+     - ``fault_data[68]``, ``miss_data[45]``, ``miss_data[46]``, ``rsp_data[51]``
+   * - structure unread_input
+     - ``dn_data[91]``, ``dn_data[92]``, ``test_mode``
+   * - record
+     - runs/signoff.csv has no row for tbu_port yet
+
+The shift mode passed slack at both corners. Antenna is not applicable on
+ASAP7. No shift simulation of the chains was run.

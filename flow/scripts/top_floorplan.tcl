@@ -38,9 +38,16 @@ if {$part_width <= 116.0 && $part_height <= 119.0} {
   set width 550.0
   set height 300.0
 }
-set channel 12.0
-set array_width [expr {4 * $part_width + 3 * $channel}]
-set array_height [expr {2 * $part_height + $channel}]
+# Keep the channels within 12 um. place_macro puts the partitions' pins on
+# the M5 tracks (0.048 um), so the column pitch is a multiple of both that
+# and the site (0.432 um), and every channel comes out the same.
+set site_width 0.054
+set row_height 0.27
+set column_grid 0.432
+set channel_x [expr {floor((12.0 + $part_width) / $column_grid) * $column_grid - $part_width}]
+set channel_y [expr {floor(12.0 / $row_height) * $row_height}]
+set array_width [expr {4 * $part_width + 3 * $channel_x}]
+set array_height [expr {2 * $part_height + $channel_y}]
 if {$array_width > $width - 2.0 || $array_height > $height - 2.0} {
   error "partitions of $part_width x $part_height um do not fit a $width x $height um die"
 }
@@ -54,15 +61,19 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place four columns of two, every port edge facing the middle channel
-set x0 [expr {($width - $array_width) / 2}]
-set y0 [expr {($height - $array_height) / 2}]
+set x0 [expr {round(($width - $array_width) / 2 / $column_grid) * $column_grid}]
+set y0 [expr {$margin + round((($height - $array_height) / 2 - $margin) / $row_height) * $row_height}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$x0 + $column * ($part_width + $channel)}]
+  set x [expr {$x0 + $column * ($part_width + $channel_x)}]
   set bottom [dict get $partitions [expr {2 * $column}]]
   set top [dict get $partitions [expr {2 * $column + 1}]]
   place_macro -macro_name [$bottom getName] -location [list $x $y0] -orientation R0
-  place_macro -macro_name [$top getName] -location [list $x [expr {$y0 + $part_height + $channel}]] \
+  place_macro -macro_name [$top getName] -location [list $x [expr {$y0 + $part_height + $channel_y}]] \
     -orientation R180
+}
+dict for {index inst} $partitions {
+  lassign [$inst getLocation] x y
+  puts [format "top_floorplan: u_port%d at (%.3f, %.3f) um" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # Keep top cells a little off the partitions
