@@ -89,3 +89,44 @@ inputs.
 pins as targets; the spread over the 4,820 register clock pins is 56.5 ps at
 SS and 39.7 ps at FF. Setup is left at -17.1 ps for the global-route repair.
 Clock slew at the typical corner was not checked in the flow.
+
+Late clock for the P2 lookup registers
+--------------------------------------
+
+After the first route, the worst setup endpoints were the P2 registers that
+P1 loads from the valid array and the PLRU (``u_lookup.p2_victim``,
+``p2_match`` and ``p2_fill_match``): their inputs run through the slot
+arbiter and the set's 64-way multiplexer. Timed from those registers, the
+paths had 346 ps (``p2_match``), 322 ps (``p2_victim``) and 98 ps
+(``p2_fill_match``) to spare at SS on the clock-tree database. The repair
+step now puts a chain of BUFx2 between each group's leaf nets and its clock
+pins, six for the first two groups and four for the fill match, ahead of
+the repair. Hold repair then pads the shift paths into those registers.
+
+.. code-block:: none
+
+   cts_repair: u_lookup.p2_victim* behind 6 buffers on 3 leaf nets
+   4_cts slow: setup wns -9.8 ps tns -21.6 ps, hold wns 29.2 ps tns 0.0 ps
+   4_cts fast: setup wns 137.0 ps tns 0.0 ps, hold wns 14.5 ps tns 0.0 ps
+
+.. list-table:: Slow-corner setup WNS / TNS (ps), same placement
+   :header-rows: 1
+
+   * - Stage
+     - Without the late clock
+     - With the late clock
+   * - clock tree, repaired
+     - -17.1 / -222
+     - -9.8 / -21.6
+   * - global route, before repair
+     - -89.7 / -7,238
+     - -64.2 / -6,893
+   * - global route, repaired
+     - -53.1 / -241
+     - -21.1 / -129
+
+The late registers are clocked at 386 to 393 ps at SS (about 90 ps after
+their leaf buffers) and the fill match at 343 to 353 ps, so the register
+clock pins spread over 150.7 ps (56.5 ps without them). Sign-off does not
+judge skew inside a block, only the arrival at the registers that face
+ports.

@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $results/reports/congestion.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $results/reports/grt_before_setup.rpt
 
 # Repair at both corners on global-route parasitics
 repair_design
@@ -27,6 +28,8 @@ global_route -end_incremental -congestion_report_file $results/reports/congestio
 check_antennas -report_file $results/reports/grt_antennas.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $results/reports/grt_setup.rpt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 > $results/reports/grt_path.rpt
 report_clock_skew
 write_guides $results/route.guide
 write_db $results/5_1_grt.odb
