@@ -3,8 +3,14 @@
 source [file dirname [info script]]/top_corners.tcl
 read_db $results/5_route.odb
 
-# Fill every row gap, decaps first
-filler_placement {DECAP.*_ASAP7_75t_L FILLER.*_ASAP7_75t_L}
+# Fill every row gap, each threshold flavour with its own fillers
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 write_db $results/6_final.odb

@@ -112,13 +112,15 @@ global_connect
 
 # Make an inclusive region with one group, and fill it with the cells whose
 # names, read without their escapes, match one of the expressions
-proc make_region {name box expressions} {
+proc make_region {name boxes expressions} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
@@ -132,7 +134,7 @@ proc make_region {name box expressions} {
       }
     }
   }
-  puts [format "top_place: region %s (%.1f %.1f %.1f %.1f) holds %d cells" $name {*}$box $count]
+  puts [format "top_place: region %s (%s) holds %d cells" $name [join [lmap box $boxes {format "%.1f %.1f %.1f %.1f" {*}$box}] ", "] $count]
 }
 
 # Put each column node's registers in the middle channel between its
@@ -145,19 +147,25 @@ for {set column 0} {$column < 4} {incr column} {
   lassign [lindex $columns $column] x0 x1
   set x0 [expr {max($x0 + $halo, $column == 2 ? $hub_x1 : 0)}]
   set x1 [expr {min($x1 - $halo, $column == 1 ? $hub_x0 : $die_width)}]
-  make_region column${column}_bottom [list $x0 $channel_y0 $x1 [expr {$channel_middle - 1.5}]] \
+  make_region column${column}_bottom [list [list $x0 $channel_y0 $x1 [expr {$channel_middle - 1.5}]]] \
     [list "^u_column$column\\.(g_\\w+\\\[0\\\]|\\w+_pulse\\\[0\\\]|fault_in_valid\\\[0\\\]|bist_fail_held\\\[\[0-4\]\\\])"]
-  make_region column${column}_top [list $x0 [expr {$channel_middle + 1.5}] $x1 $channel_y1] \
+  make_region column${column}_top [list [list $x0 [expr {$channel_middle + 1.5}] $x1 $channel_y1]] \
     [list "^u_column$column\\.(g_\\w+\\\[1\\\]|\\w+_pulse\\\[1\\\]|fault_in_valid\\\[1\\\]|bist_fail_held\\\[\[5-9\]\\\])"]
 }
 
 # Put the hub at the die centre, in the middle vertical channel between the
-# middle channel and the walker pins
-make_region hub [list $spine_x0 [expr {$channel_y1 + 2.0}] $spine_x1 [expr {$die_height - 40.0}]] \
+# middle channel and the walker pins, and in the band under those pins. The
+# channel alone is 10 um wide, which stretched the fault log's read
+# multiplexer over 100 um.
+lassign [box_um [[dict get $partitions 3] getBBox]] - - - north_y0
+set north_y0 [expr {$north_y0 + $halo}]
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+make_region hub [list [list $spine_x0 [expr {$channel_y1 + 2.0}] $spine_x1 $north_y0] \
+  [list [expr {$spine_middle - 70.0}] $north_y0 [expr {$spine_middle + 70.0}] [expr {$die_height - 1.0}]]] \
   {^(u_miss_arbiter|u_fill_distribution|u_update_sequencer|u_fault_log|u_bist_control|u_command_bridge|hub_reset_n)}
 
 # Put the ring node in the middle vertical channel near the south entry
-make_region ring [list $spine_x0 1.0 $spine_x1 60.0] {^(u_ring_node|u_ring_reset_sync)\.}
+make_region ring [list [list $spine_x0 1.0 $spine_x1 60.0]] {^(u_ring_node|u_ring_reset_sync)\.}
 
 # Keep the DMA buses whole: each runs straight down on M7 from its north pin
 # over a partition to its partition pin, where no repeater can stand
@@ -299,7 +307,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {600 200}
+
+# Repair again on the legal places: legalization moves cells out of the
+# crowded channels, and the slack read before it was 80 ps too good
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement {600 200}
 check_placement -verbose
+estimate_parasitics -placement
 report_design_area
 report_wns
 report_tns

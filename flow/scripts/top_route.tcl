@@ -34,7 +34,6 @@ report_tns
 write_db $results/5_1_grt.odb
 
 # Route the wires
-detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 write_db $results/5_route.odb
