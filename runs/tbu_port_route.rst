@@ -100,3 +100,48 @@ equiv and rtl, and these misses:
 
 The shift mode passed slack at both corners. Antenna is not applicable on
 ASAP7. No shift simulation of the chains was run.
+
+Second route: denser grid and late P2 clock
+-------------------------------------------
+
+The partition was rebuilt from its grid with the straps of
+``runs/tbu_port_grid.rst`` and the late clock of the P2 lookup registers
+(``runs/tbu_port_cts.rst``). Placement was unchanged by the grid, since the
+straps lie above M2. Eight threads throughout.
+
+.. code-block:: none
+
+   5_1_grt slow: setup wns -21.1 ps tns -128.7 ps, hold wns 30.4 ps tns 0.0 ps
+   [INFO DRT-0199]   Number of violations = 0.
+   6_final slow: setup wns -9.3 ps tns -99.9 ps, hold wns 25.1 ps tns 0.0 ps
+   6_final fast: setup wns 124.5 ps tns 0.0 ps, hold wns 12.2 ps tns 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First route, slow setup WNS / TNS (ps)
+     - Second route, slow setup WNS / TNS (ps)
+   * - clock tree, repaired
+     - -17.1 / -222
+     - -9.8 / -21.6
+   * - global route, repaired
+     - -53.1 / -241
+     - -21.1 / -129
+   * - final, extracted
+     - -47.0 / -261
+     - -9.3 / -99.9
+
+The first detailed route of this database was killed by the kernel for
+memory at 24 minutes (14.7 GB, with two bench compilations beside it); the
+second took 28 minutes and 14.4 GB and ended with no violation. The final
+database has 8,718 um2 of cells at 60% of the core. Hold repair inserted
+2,983 buffers after the tree and 64 at global route.
+
+The remaining setup misses are in the miss queue's translation entries
+(``u_miss_queue.entry_trans[0]``, -9.3 ps), the fill match (-8.9 ps), the
+output buffer's clock-gate enable (-8.5 ps) and one data SRAM input
+(-3.5 ps). A timing ECO on the routed database was tried: sizing and
+threshold swaps on extracted parasitics took the slack to -8.5 ps, but the
+incremental detailed route then stopped with ``checkConnectivity break`` and
+signal 11 at 18 GB, so the ECO is not part of the flow and the misses stand.
