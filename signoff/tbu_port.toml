@@ -59,3 +59,24 @@ reason = "scan chains are stitched by location after placement; the RTL declares
 [power]
 from_ns = "virus_window_start_ns"
 to_ns = "virus_window_end_ns"
+
+# Field bits that the specification fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[51]", "fault_data[68]"]
+reason = "bit 3 of the fault code: only codes 0 to 5 are defined"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_data[45]", "miss_data[46]"]
+reason = "the slot field is five bits wide for any MISS_DEPTH up to 32; at MISS_DEPTH 8 its top two bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["dn_data[91]", "dn_data[92]"]
+reason = "bits between the fill fields and the operation code, zero in every message"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared for the scan interface; the partition has no reset synchronizer or test point for it to bypass"

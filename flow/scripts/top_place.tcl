@@ -167,19 +167,33 @@ make_region hub [list [list $spine_x0 [expr {$channel_y1 + 2.0}] $spine_x1 $nort
 # Put the ring node in the middle vertical channel near the south entry
 make_region ring [list [list $spine_x0 1.0 $spine_x1 60.0]] {^(u_ring_node|u_ring_reset_sync)\.}
 
-# Keep the DMA buses whole: each runs straight down on M7 from its north pin
-# over a partition to its partition pin, where no repeater can stand
+# Buffer every port at its pin. Without it the scan ports drove up to
+# 300 um of wire straight into a partition pin (458 ps at SS).
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[$block findBTerm test_mode] getNet] getName] \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Keep the DMA buses whole from their port buffers: each runs straight down
+# on M7 over a partition to its partition pin, where no repeater can stand
 set buses 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^p\d_(req|rsp)_} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-    $net setDoNotTouch 1
+  set far ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || $net eq [$bterm getNet] || [$net getSigType] ne "SIGNAL"} continue
+      set far $net
+    }
+  }
+  if {$far eq ""} { error "no port buffer on [$bterm getName]" }
+  set blocks [lmap iterm [$far getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : 0}}]
+  if {[llength $blocks] == 2 && [tcl::mathop::+ {*}$blocks] == 1} {
+    $far setDoNotTouch 1
     incr buses
   }
 }
-puts "top_place: $buses DMA bus nets kept whole"
+puts "top_place: $buses DMA bus nets kept whole behind their port buffers"
 
 # Spread the cells. Timing-driven placement is left off: its buffering
 # stopped on a repeater of its own (RSZ-2008, wire step options empty).
