@@ -66,3 +66,50 @@ of the placed partition, whose clock, ``scan_enable`` and ``rst_n`` pins
 carry the whole unbuffered net (786 fF on ``clk``), so the slew misses on
 those nets (up to 5.7 ns on ``u_port4/scan_enable``) are those of the view.
 Not run: routing congestion, the early sign-off check, a picture.
+
+Walker-side queues and the hub band
+-----------------------------------
+
+The hub region now takes, besides the middle vertical channel, a band of
+140 x 21 um under the walker pins, between the top-row partitions and the
+north edge. The next placement on the placed partition's abstract read
+-435.7 ps at SS (ideal clocks) from ``walk_fill_valid`` to the entries of
+the fill queue (``u_fill_distribution.u_fill_queue``): the input arrives at
+470 ps and fanned out through the push condition to the select of the
+93-bit entry multiplexer, over 13 repeaters.
+
+``tbu_fifo`` now selects each entry's next value from the registered
+occupancy alone (the input where no entry above is filled), so the late
+``in_valid`` and ``out_ready`` reach only the entry clock gates' enables.
+Where an entry loads, the new select gives the same value as the old one.
+A bounded model check of 16 cycles from reset (SymbiYosys, DEPTH 2, 3 and 4,
+8-bit data, the holding register modelled as an enabled flop) found
+``in_ready``, ``out_valid`` and ``out_data`` equal in both versions. The same
+check failed at step 4 on a select that read the entry's own occupancy. The
+check was run from a scratch folder and is not committed; the benches cover
+the change as they cover every queue.
+
+.. list-table:: Worst setup at SS after placement, ideal clocks, placed-partition abstract
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - Worst endpoint
+   * - hub in the channel only (previous run)
+     - -223
+     - ``u_command_bridge.u_result``
+   * - hub band, old queue select
+     - -435.7
+     - ``u_fill_distribution.u_fill_queue.g_entry[0]``
+   * - hub band, registered queue select
+     - -80.8
+     - ``u_miss_arbiter.u_request_queue.g_entry[1]``
+
+The last two figures come from a fresh session on ``3_place.odb`` with the
+placement parasitics estimated again. The placement step itself reported
++0.1 ps, because its parasitics were those from before legalization, which
+moved cells out of the crowded channels. ``flow/scripts/top_place.tcl`` now
+estimates again after legalizing and runs a second round of setup repair.
+The remaining paths run from ``u_miss_arbiter.ack_pop`` through the request
+queue's enables, and through the fault log's read path to
+``u_command_bridge.u_result``, both across the hub's 260 um of region.

@@ -39,9 +39,12 @@ module tbu_fifo #(
   assign load = take_input | (filled_above & {DEPTH{pop}});
 
   // Shift towards the head on a pop
+  // The select reads only the registered occupancy: an entry that loads
+  // with nothing filled above it always loads the input. This keeps the
+  // late in_valid and out_ready off the wide data multiplexer.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (take_input[i] || i == DEPTH - 1) begin
+      if (!filled_above[i] || i == DEPTH - 1) begin
         entry_next[i] = in_data;
       end else begin
         entry_next[i] = entry[i + 1];
