@@ -26,10 +26,10 @@ model:
 
 # Function checks by level
 function-port:
-	signoff run signoff/tbu_port.toml --only lock,design,bench,mutants --out build/signoff/tbu_port.function
+	signoff run signoff/tbu_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/tbu_port.function
 
 function-top:
-	signoff run signoff/khamsin_tbu.toml --only lock,design,bench,mutants --out build/signoff/khamsin_tbu.function
+	signoff run signoff/khamsin_tbu.toml --only lock,design,bench,coverage,mutants --out build/signoff/khamsin_tbu.function
 
 # Flow checks of every landing: the partition through placement, its floorplan
 # checks, the top's synthesis on the placed partition, and early sign-off of both

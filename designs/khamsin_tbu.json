@@ -67,6 +67,7 @@
       "+test=reset",
       "+test=ring_reset",
       "+test=bist",
+      "+test=tlb",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -14,8 +14,8 @@ start() {
 }
 
 # Function checks of both levels
-start port-function signoff run signoff/tbu_port.toml --only lock,design,bench,mutants --out build/ci/port_function
-start top-function signoff run signoff/khamsin_tbu.toml --only lock,design,bench,mutants --out build/ci/top_function
+start port-function signoff run signoff/tbu_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port_function
+start top-function signoff run signoff/khamsin_tbu.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
 # Partition flow through placement, floorplan checks, top synthesis and early sign-off
 start flow make --no-print-directory ci-flow NUM_CORES=8

@@ -560,6 +560,7 @@ module khamsin_tbu_tb;
     logic [95:0] command;
     logic [95:0] response;
     int          epoch;
+    longint      cycle;
   } ring_result_t;
 
   logic [95:0]  ring_queue [$];
@@ -572,6 +573,8 @@ module khamsin_tbu_tb;
   logic [95:0]  ring_head_data;
   semaphore     ring_key = new(1);
   bit           busy_allowed = 0;
+  longint       ring_sent_cycle = 0;
+  longint       ring_answer_cycle = 0;
 
   always @(posedge ring_clk) begin
     bit own;
@@ -589,6 +592,7 @@ module khamsin_tbu_tb;
     // Send packets in order
     if (ring_judge && ring_rst_n && ring_in_valid && ring_in_ready === 1'b1) begin
       model.ring.sent(ring_in_data);
+      ring_sent_cycle = ring_cycle;
       void'(ring_queue.pop_front());
       ring_in_valid <= 1'b0;
     end
@@ -613,6 +617,7 @@ module khamsin_tbu_tb;
           result.command = command;
           result.response = ring_out_data;
           result.epoch = ring_epoch;
+          result.cycle = ring_cycle;
           ring_results.push_back(result);
         end
       end
@@ -644,6 +649,7 @@ module khamsin_tbu_tb;
         if (!found && ring_results[i].command == command) begin
           status = ring_results[i].response[90:88];
           data = ring_results[i].response[63:0];
+          ring_answer_cycle = ring_results[i].cycle;
           if (ring_results[i].response[95:92] != 0) begin
             fail($sformatf("ring response %h carries hop %0d", ring_results[i].response, ring_results[i].response[95:92]));
           end
@@ -1585,6 +1591,114 @@ module khamsin_tbu_tb;
     wait_acknowledgment(tag, 3000, "second batch");
     wait_idle(8'hFF, 3000, "second batch");
     marks_with_port_held(shared);
+    table_write_behind_fills(6);
+  endtask
+
+  function automatic int held_walks();
+    int count;
+    count = 0;
+    foreach (model.walker.walks[i]) begin
+      if (model.walker.walks[i].held) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // One TABLE write per round, so that the rounds put it in every drain mark
+  // in turn. Every port holds hits that read the old row, and the fills of
+  // held walks reach every partition behind the write.
+  task automatic table_write_behind_fills(int rounds);
+    logic [35:0] warm [8];
+    longint      release_cycle;
+    int          count;
+    int          held_answers [8];
+    $display("TABLE writes held by every port while fills arrive behind them");
+    for (int p = 0; p < 8; p++) begin
+      warm[p] = {28'h0E6_0000, 2'(p), 6'(20 + p)};
+      send(p, page_va(warm[p], 12'h000), 6'd8, 2'd0, 1'b1);
+    end
+    wait_idle(8'hFF, 3000, "warm pages");
+    for (int round = 0; round < rounds; round++) begin
+
+      // One held walk and three held hits on every port
+      for (int p = 0; p < 8; p++) begin
+        ready_mode[p] = READY_HOLD;
+      end
+      hold_new_walks = 1;
+      for (int p = 0; p < 8; p++) begin
+        send(p, page_va({28'h0E7_0000 + 28'(round), 2'(p), 6'(30 + p)}, 12'h000), 6'd8, 2'd0, 1'b1);
+      end
+      count = 0;
+      while (held_walks() < 8 && count < 500) begin
+        @(posedge clk);
+        count++;
+      end
+      hold_new_walks = 0;
+      if (count >= 500) begin
+        fail($sformatf("round %0d: only %0d of eight misses walked", round, held_walks()));
+      end
+      for (int j = 0; j < 3; j++) begin
+        for (int p = 0; p < 8; p++) begin
+          send(p, page_va(warm[p], 12'hD00 + 12'(j)), 6'd8, 2'd0, 1'b1);
+        end
+      end
+      wait_cycles(40);
+
+      // The write, then the fills
+      done_flag = 0;
+      fork
+        begin
+          table_write(TABLE_S1, 62, {16{4'(round + 1)}});
+          done_flag = 1;
+          done_flag_cycle = cycle;
+        end
+      join_none
+      wait_cycles(150);
+      foreach (model.walker.walks[i]) begin
+        if (model.walker.walks[i].held) begin
+          model.walker.walks[i].held = 0;
+          model.walker.walks[i].due_cycle = cycle;
+        end
+      end
+      wait_cycles(250);
+      if (model.walker.walks.size() != 0) begin
+        fail($sformatf("round %0d: %0d fills not taken with a TABLE write outstanding", round,
+                       model.walker.walks.size()));
+      end
+      if (done_flag) begin
+        fail($sformatf("round %0d: TABLE write answered while every port held hits that read the old row", round));
+      end
+
+      // Release: the write is answered after every held hit
+      release_cycle = cycle;
+      for (int p = 0; p < 8; p++) begin
+        ready_mode[p] = READY_ALWAYS;
+      end
+      while (!done_flag && cycle < release_cycle + 3000) begin
+        @(posedge clk);
+      end
+      if (!done_flag) begin
+        fail($sformatf("round %0d: TABLE write never answered after the ports drained", round));
+      end
+      wait_idle(8'hFF, 3000, "ports after the TABLE write");
+      for (int p = 0; p < 8; p++) begin
+        held_answers[p] = 0;
+        foreach (answers[p][i]) begin
+          if (answers[p][i].cycle > release_cycle && answers[p][i].request[11:8] == 4'hD) begin
+            held_answers[p]++;
+            if (done_flag && done_flag_cycle <= answers[p][i].cycle) begin
+              fail($sformatf("round %0d: TABLE write answered at %0d, before port %0d answered a held hit at %0d", round,
+                             done_flag_cycle, p, answers[p][i].cycle));
+            end
+          end
+        end
+        if (held_answers[p] != 3) begin
+          fail($sformatf("round %0d: port %0d answered %0d of its three held hits after the release", round, p,
+                         held_answers[p]));
+        end
+      end
+    end
   endtask
 
   // Four invalidations and a TABLE write outstanding while port 0 holds its
@@ -1823,6 +1937,21 @@ module khamsin_tbu_tb;
       wait_idle(8'hFF, 3000, "blocked walks");
     end
     drain_fault_log(0);
+
+    // Back-to-back faults from one partition per column fill its column queue,
+    // so the log takes the queue's second entry too
+    for (int half = 0; half < 2; half++) begin
+      $display("fault bursts on ports %0d, %0d, %0d and %0d with the log empty", half, half + 2, half + 4, half + 6);
+      for (int c = 0; c < 4; c++) begin
+        for (int j = 0; j < 12; j++) begin
+          send(2 * c + half, page_va({28'h0F3_0000, 8'(j)}, 12'(j)), 6'(2 * c + half), 2'(j % 4), 1'(j % 2), 1'b0,
+               6'(j + 1));
+        end
+      end
+      wait_idle(8'hFF, 2000, "fault burst");
+      wait_cycles(20);
+      drain_fault_log(1);
+    end
   endtask
 
   // Every register, statuses, busy and pass-through
@@ -1962,6 +2091,7 @@ module khamsin_tbu_tb;
     end
     send(0, page_va({28'h0A0_0000, 8'd1}, 12'h000), 6'd0, 2'd1, 1'b1);
     wait_idle(8'h01, 2000, "after busy");
+    ring_commands_back_to_back(24);
 
     // Packets for other nodes and responses passing through
     $display("pass-through with ring_out_ready toggling");
@@ -2009,6 +2139,51 @@ module khamsin_tbu_tb;
     $display("%0d packets passed through", model.ring.passed);
     ring_out_mode = READY_ALWAYS;
     ring_read(ADDR_ID, data);
+  endtask
+
+  // A clk command that reaches the node at or after the edge at which the
+  // previous answer leaves must be taken, even while the previous handshake
+  // is still returning to zero
+  task automatic ring_commands_back_to_back(int gaps);
+    logic [95:0] first;
+    logic [95:0] second;
+    logic [63:0] data;
+    logic [2:0]  status;
+    longint      answered;
+    int          epoch;
+    int          after;
+    $display("clk commands sent 0 to %0d ring cycles after the previous one", gaps - 1);
+    after = 0;
+    ring_key.get(1);
+    for (int gap = 0; gap < gaps; gap++) begin
+      epoch = ring_epoch;
+      first = make_packet(4'd0, 1'b0, 3'd0, CMD_READ, ADDR_FAULT_COUNT, 64'd0);
+      second = make_packet(4'd0, 1'b0, 3'd0, CMD_READ, ADDR_FAULT_HEAD1, 64'd0);
+      ring_send(first);
+      wait_ring_cycles(gap);
+      ring_send(second);
+      ring_wait(first, epoch, 400, status, data);
+      answered = ring_answer_cycle;
+      if (status != STATUS_DONE) begin
+        fail($sformatf("FAULT_COUNT read answered %0d", status));
+      end
+      ring_wait(second, epoch, 400, status, data);
+      if (ring_sent_cycle >= answered) begin
+        after++;
+        if (status != STATUS_DONE) begin
+          fail($sformatf("FAULT_HEAD1 read sent %0d ring cycles after the previous answer left, answered %0d",
+                         ring_sent_cycle - answered, status));
+        end
+      end else if (status != STATUS_DONE && status != STATUS_BUSY) begin
+        fail($sformatf("FAULT_HEAD1 read behind a pending command answered %0d", status));
+      end
+      wait_ring_cycles(12);
+    end
+    ring_key.put(1);
+    $display("%0d of %0d second commands arrived once the first was answered", after, gaps);
+    if (after < 4) begin
+      fail("too few commands arrived right after an answer to judge the release");
+    end
   endtask
 
   // rst_n alone in mid-traffic, a fill held across it
@@ -2393,6 +2568,288 @@ module khamsin_tbu_tb;
     drain_fault_log(0);
   endtask
 
+  // Replacement, context clears and the context table through the TLB
+  task automatic test_tlb();
+    keep_answers = 1;
+    open_port_contexts();
+    context_clear_full_tlb();
+    installs_into_full_sets(8);
+    victim_order(8);
+    context_vm_map(64);
+    drain_fault_log(0);
+  endtask
+
+  // Way w of set s holds ctx 6 or 7 by the parity of s and w, so sets that
+  // differ in one address bit hold opposite contexts in every way
+  function automatic logic [35:0] full_tlb_page(int s, int w);
+    return {28'h0D5_0000 + 28'(w), 2'(w), 6'(s)};
+  endfunction
+
+  function automatic logic [5:0] full_tlb_ctx(int s, int w);
+    return ($countones(6'(s)) + w) % 2 == 0 ? 6'd6 : 6'd7;
+  endfunction
+
+  // Every way of every set valid, then a context invalidation of ctx 6 must
+  // clear exactly the ways of ctx 6 on every port. The loops run over whole
+  // index ranges rather than nested small ones, to keep the simulator from
+  // unrolling them.
+  task automatic context_clear_full_tlb();
+    logic [7:0] tag;
+    logic [5:0] remap_ctx [$];
+    logic [35:0] remap_vpn [$];
+    longint since;
+    int p;
+    int s;
+    int w;
+    int count;
+    int wrong;
+    int misses [8] = '{default: 0};
+    $display("context invalidation over a full TLB on every port");
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+
+    // Empty the TLBs, then fill the four ways in turn so that every set is laid out alike
+    tag = remap_and_invalidate(SCOPE_ALL, 6'd0, 36'd0, remap_ctx, remap_vpn);
+    wait_acknowledgment(tag, 2000, "all-scope invalidation before the fill");
+    for (int i = 0; i < 4 * 8 * 64; i++) begin
+      w = i / 512;
+      p = (i / 64) % 8;
+      s = i % 64;
+      send(p, page_va(full_tlb_page(s, w), 12'h040), full_tlb_ctx(s, w), 2'd0, 1'b1);
+      if (i % 512 == 511) begin
+        wait_idle(8'hFF, 8000, "full TLB fill");
+      end
+    end
+
+    // Check that every way holds its own page and context
+    since = cycle + 1;
+    for (int i = 0; i < 8 * 64 * 4; i++) begin
+      send(i / 256, page_va(full_tlb_page((i / 4) % 64, i % 4), 12'h060), full_tlb_ctx((i / 4) % 64, i % 4), 2'd0, 1'b1);
+    end
+    wait_idle(8'hFF, 8000, "full TLB check");
+    for (int i = 0; i < 8 * 64 * 4; i++) begin
+      p = i / 256;
+      s = (i / 4) % 64;
+      w = i % 4;
+      count = answers_for(p, full_tlb_ctx(s, w), full_tlb_page(s, w), since, 2, '0, 0, wrong);
+      if (count != 1 || wrong != 0) begin
+        misses[p]++;
+        if (misses[p] <= 4) begin
+          fail($sformatf("port %0d: set %0d ctx %0d page %h walked with all four ways of the set filled", p, s,
+                         full_tlb_ctx(s, w), full_tlb_page(s, w)));
+        end
+      end
+    end
+
+    tag = remap_and_invalidate(SCOPE_CONTEXT, 6'd6, 36'd0, remap_ctx, remap_vpn);
+    wait_acknowledgment(tag, 2000, "context invalidation of a full TLB");
+    since = cycle + 1;
+    for (int i = 0; i < 8 * 64 * 4; i++) begin
+      p = i / 256;
+      s = (i / 4) % 64;
+      w = i % 4;
+      send(p, page_va(full_tlb_page(s, w), 12'h080), full_tlb_ctx(s, w), 2'd0, 1'b1);
+    end
+    wait_idle(8'hFF, 8000, "full TLB read back");
+    for (int i = 0; i < 8 * 64 * 4; i++) begin
+      p = i / 256;
+      s = (i / 4) % 64;
+      w = i % 4;
+      count = answers_for(p, full_tlb_ctx(s, w), full_tlb_page(s, w), since, full_tlb_ctx(s, w) == 6'd6 ? 1 : 2, '0, 0,
+                          wrong);
+      if (count != 1 || wrong != 0) begin
+        misses[p]++;
+        if (misses[p] <= 4) begin
+          fail($sformatf("port %0d: set %0d ctx %0d page %h %0s after the context invalidation of ctx 6", p, s,
+                         full_tlb_ctx(s, w), full_tlb_page(s, w), full_tlb_ctx(s, w) == 6'd6 ? "hit" : "walked"));
+        end
+      end
+    end
+  endtask
+
+  // A fill into a full set replaces a way: the next lookup of its page hits,
+  // whichever way the replacement chose
+  task automatic installs_into_full_sets(int rounds);
+    longint since;
+    $display("fills into full sets, each page looked up again after its install");
+    for (int k = 0; k < rounds; k++) begin
+      since = cycle + 1;
+      for (int p = 0; p < 8; p++) begin
+        send(p, page_va(full_set_page(k, p), 12'h010), 6'd7, 2'd0, 1'b1);
+      end
+      wait_idle(8'hFF, 2000, "fill into a full set");
+      wait_cycles(8);
+      for (int p = 0; p < 8; p++) begin
+        send(p, page_va(full_set_page(k, p), 12'h020), 6'd7, 2'd0, 1'b1);
+      end
+      wait_idle(8'hFF, 2000, "lookup after the install");
+      for (int p = 0; p < 8; p++) begin
+        check_install_hit(p, full_set_page(k, p), since);
+      end
+    end
+  endtask
+
+  function automatic logic [35:0] full_set_page(int k, int p);
+    return {28'h0D6_0000 + 28'(k), 2'(p), 6'(40 + p)};
+  endfunction
+
+  // Two answers for the page since the fill, the second from the TLB
+  function automatic void check_install_hit(int p, logic [35:0] page, longint since);
+    int count;
+    int wrong;
+    count = answers_for(p, 6'd7, page, since, 0, '0, 0, wrong);
+    if (count != 2) begin
+      fail($sformatf("port %0d: %0d answers for page %h in set %0d", p, count, page, page[5:0]));
+    end
+    foreach (answers[p][i]) begin
+      if (answers[p][i].cycle >= since && request_vpn(answers[p][i].request) == page
+          && answers[p][i].request[11:0] == 12'h020 && answers[p][i].response[55]) begin
+        fail($sformatf("port %0d: page %h walked again right after its fill into a full set", p, page));
+      end
+    end
+  endfunction
+
+  // Orders in which the four ways of a full set are used before an eviction
+  localparam int VICTIM_ORDERS[8][4] = '{'{0, 1, 2, 3}, '{0, 2, 3, 1}, '{3, 2, 1, 0}, '{1, 3, 0, 2},
+                                         '{2, 0, 1, 3}, '{3, 1, 2, 0}, '{2, 3, 0, 1}, '{1, 0, 2, 3}};
+
+  // Page w of a trial on one port; page 4 is the newcomer that evicts
+  function automatic logic [35:0] victim_page(int trial, int p, int w);
+    return {24'h0D7_000 + 24'(8 * trial + w), 6'(p), 6'(8 + trial)};
+  endfunction
+
+  // An emptied set fills its ways 0 to 3 in install order, and the tree pairs
+  // ways 0 and 1 and ways 2 and 3: the victim is the earlier used way of the
+  // pair that does not hold the way used last
+  task automatic victim_order(int trials);
+    logic [7:0] tag;
+    logic [5:0] remap_ctx [$];
+    logic [35:0] remap_vpn [$];
+    longint since;
+    int victim [8];
+    int last;
+    int order;
+    int count;
+    int wrong;
+    $display("tree-PLRU victim after the ways of a set are used in a known order");
+    tag = remap_and_invalidate(SCOPE_ALL, 6'd0, 36'd0, remap_ctx, remap_vpn);
+    wait_acknowledgment(tag, 2000, "all-scope invalidation before the victim trials");
+    for (int trial = 0; trial < trials; trial++) begin
+
+      // Install ways 0 to 3 one at a time
+      for (int w = 0; w < 4; w++) begin
+        for (int p = 0; p < 8; p++) begin
+          send(p, page_va(victim_page(trial, p, w), 12'h000), 6'(p), 2'd0, 1'b1);
+        end
+        wait_idle(8'hFF, 2000, "victim order install");
+      end
+
+      // Use the ways in each port's order, one lookup at a time
+      since = cycle + 1;
+      for (int i = 0; i < 4; i++) begin
+        for (int p = 0; p < 8; p++) begin
+          order = VICTIM_ORDERS[(trial + p) % 8][i];
+          send(p, page_va(victim_page(trial, p, order), 12'(16 * i + 16)), 6'(p), 2'd0, 1'b1);
+        end
+        wait_idle(8'hFF, 2000, "victim order use");
+      end
+      for (int p = 0; p < 8; p++) begin
+        last = VICTIM_ORDERS[(trial + p) % 8][3];
+        victim[p] = -1;
+        for (int i = 0; i < 3; i++) begin
+          order = VICTIM_ORDERS[(trial + p) % 8][i];
+          if ((order >> 1) != (last >> 1) && victim[p] < 0) begin
+            victim[p] = order;
+          end
+        end
+        for (int w = 0; w < 4; w++) begin
+          count = answers_for(p, 6'(p), victim_page(trial, p, w), since, 2, '0, 0, wrong);
+          if (count != 1 || wrong != 0) begin
+            fail($sformatf("port %0d trial %0d: way %0d missed before the eviction", p, trial, w));
+          end
+        end
+      end
+
+      // The newcomer evicts, then the survivors and the newcomer hit
+      for (int p = 0; p < 8; p++) begin
+        send(p, page_va(victim_page(trial, p, 4), 12'h100), 6'(p), 2'd0, 1'b1);
+      end
+      wait_idle(8'hFF, 2000, "victim order newcomer");
+      since = cycle + 1;
+      for (int w = 0; w < 5; w++) begin
+        for (int p = 0; p < 8; p++) begin
+          if (w != victim[p]) begin
+            send(p, page_va(victim_page(trial, p, w), 12'h200), 6'(p), 2'd0, 1'b1);
+          end
+        end
+      end
+      wait_idle(8'hFF, 2000, "victim order survivors");
+      for (int p = 0; p < 8; p++) begin
+        for (int w = 0; w < 5; w++) begin
+          count = answers_for(p, 6'(p), victim_page(trial, p, w), since, 2, '0, 0, wrong);
+          if (w != victim[p] && (count != 1 || wrong != 0)) begin
+            fail($sformatf("port %0d trial %0d (use order %0d %0d %0d %0d): %0s %0d evicted, expected way %0d", p,
+                           trial, VICTIM_ORDERS[(trial + p) % 8][0], VICTIM_ORDERS[(trial + p) % 8][1],
+                           VICTIM_ORDERS[(trial + p) % 8][2], VICTIM_ORDERS[(trial + p) % 8][3],
+                           w == 4 ? "newcomer" : "way", w, victim[p]));
+          end
+        end
+      end
+
+      // The victim walks
+      since = cycle + 1;
+      for (int p = 0; p < 8; p++) begin
+        send(p, page_va(victim_page(trial, p, victim[p]), 12'h300), 6'(p), 2'd0, 1'b1);
+      end
+      wait_idle(8'hFF, 2000, "victim order victim");
+      for (int p = 0; p < 8; p++) begin
+        count = answers_for(p, 6'(p), victim_page(trial, p, victim[p]), since, 1, '0, 0, wrong);
+        if (count != 1 || wrong != 0) begin
+          fail($sformatf("port %0d trial %0d: way %0d stayed, expected it evicted", p, trial, victim[p]));
+        end
+      end
+    end
+  endtask
+
+  // Page of a context whose translation uses S2 entry 0 or 1
+  function automatic logic [35:0] vm_probe_page(int c, int entry);
+    return {24'h0D8_000 + 24'(entry), 6'(c), 6'(c)};
+  endfunction
+
+  // Row v of S2 holds v[2:0] in entry 0 and v[5:3] in entry 1, so the rights of
+  // the two probe pages of a context show every bit of the VM slot that the
+  // context table gave. Every context is mapped twice, the second time to the
+  // complement, so each stored VM bit is seen at 0 and 1.
+  task automatic context_vm_map(int contexts);
+    translation_t t;
+    logic [5:0] vm;
+    $display("context table: VM slot of every context through the S2 rights");
+    for (int c = 0; c < contexts; c++) begin
+      table_write(TABLE_S1, c, {64{1'b1}});
+      table_write(TABLE_KEY, c, {64{1'b1}});
+      table_write(TABLE_S2, c, 64'(c));
+      for (int entry = 0; entry < 2; entry++) begin
+        t = model.pages.lookup(6'(c), vm_probe_page(c, entry));
+        t.s2_index = 4'(entry);
+        t.walk_fault = 2'd0;
+        model.pages.set(6'(c), vm_probe_page(c, entry), t);
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < contexts; c++) begin
+        vm = 6'(c) ^ 6'h2A;
+        table_write(TABLE_CONTEXT, c, {57'd0, 1'b1, pass == 0 ? vm : ~vm});
+      end
+
+      // Speculative reads on every port, so that rights without R fault unlogged
+      for (int i = 0; i < 8 * contexts; i++) begin
+        send(i % 8, page_va(vm_probe_page(i / 8, 0), 12'(16 * pass)), 6'(i / 8), 2'd0, 1'b1, 1'b1);
+        send(i % 8, page_va(vm_probe_page(i / 8, 1), 12'(16 * pass + 8)), 6'(i / 8), 2'd0, 1'b1, 1'b1);
+      end
+      wait_idle(8'hFF, 12000, "VM slot probes");
+    end
+  endtask
+
   function automatic bit listed(logic [5:0] list [$], logic [5:0] value);
     foreach (list[i]) begin
       if (list[i] == value) begin
@@ -2537,6 +2994,7 @@ module khamsin_tbu_tb;
       "reset": test_reset();
       "ring_reset": test_ring_reset();
       "bist": test_bist();
+      "tlb": test_tlb();
       "random": test_random();
       default: fail($sformatf("unknown test %s", name));
     endcase
