@@ -145,3 +145,10 @@ output buffer's clock-gate enable (-8.5 ps) and one data SRAM input
 threshold swaps on extracted parasitics took the slack to -8.5 ps, but the
 incremental detailed route then stopped with ``checkConnectivity break`` and
 signal 11 at 18 GB, so the ECO is not part of the flow and the misses stand.
+
+A third route was made from the same clock-tree database with margins in
+the global-route repair (``repair_design -slew_margin 10 -cap_margin 10``,
+``repair_timing -setup_margin 15``). It came out worse on both counts at
+sign-off (setup -19.8 ps at SS, 21 pins over the slew limit against 11),
+so the script was put back and the second route is the partition's final
+database.
