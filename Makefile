@@ -40,16 +40,18 @@ ci-flow:
 	$(MAKE) --no-print-directory abstract-port synth-top
 	signoff run signoff/khamsin_tbu.toml --early build/khamsin_tbu/1_synth.v --out build/ci/khamsin_tbu.early
 
-# Layout pictures for the documents
+# Layout pictures for the documents: the routed partition and the top with
+# its clock tree. Run it once those databases exist; it builds neither.
 .PHONY: pictures
-pictures: build/tbu_port/3_place.odb build/khamsin_tbu/2_floorplan.odb
+pictures:
+	test -f build/tbu_port/6_final.odb && test -f build/khamsin_tbu/4_cts.odb
 	mkdir -p build/pictures doc/pictures
-	PICTURE_DB=build/tbu_port/3_place.odb PICTURE_DEF=build/pictures/tbu_port_place.def \
+	PICTURE_DB=build/tbu_port/6_final.odb PICTURE_DEF=build/pictures/tbu_port_final.def \
 	  openroad -no_init -no_splash -exit scripts/write_def.tcl
-	PICTURE_DB=build/khamsin_tbu/2_floorplan.odb PICTURE_DEF=build/pictures/khamsin_tbu_floorplan.def \
+	PICTURE_DB=build/khamsin_tbu/4_cts.odb PICTURE_DEF=build/pictures/khamsin_tbu_cts.def \
 	  openroad -no_init -no_splash -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/tbu_port_place.def \
-	  -rd out_path=doc/pictures/tbu_port_place.png -rd width=600 -rd height=600
-	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/khamsin_tbu_floorplan.def \
+	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/tbu_port_final.def \
+	  -rd out_path=doc/pictures/tbu_port_final.png -rd width=600 -rd height=600
+	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/khamsin_tbu_cts.def \
 	  -rd extra_lef=$(abspath build/tbu_port/tbu_port.lef) \
-	  -rd out_path=doc/pictures/khamsin_tbu_floorplan.png -rd width=1100 -rd height=600
+	  -rd out_path=doc/pictures/khamsin_tbu_cts.png -rd width=1100 -rd height=600

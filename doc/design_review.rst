@@ -100,16 +100,20 @@ First review
        100 ps at SS and the hub's walker registers fail the clock check.
      - serious
      - Every top register on ``clk`` is balanced to the partitions' register latency.
-     - Not run yet. It needs the top's clock tree and flat timing of the routed top at SS
-       and FF, with the top's clock and slack checks.
+     - Partly run. On the routed partition's views the top's clock tree puts the column
+       nodes within 43 ps of the partitions' registers and the hub 41 ps early (583.0 against
+       624.2 ps at SS), and hold after repair is +10.4 ps on placement parasitics. Flat
+       timing and the top's clock and slack checks wait for a routed top, whose global route
+       did not converge (runs/khamsin_tbu_route.rst).
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.
      - serious
      - Both rails strapped on M8 and M9 at a pitch of 10 um over the whole block.
-     - Not run yet. It needs the routed top, for the top's IR check with the bumps as
-       sources and the flat IR script for each partition. The top grid is built and both
-       nets pass the connectivity check.
+     - Partly run. The partition's own drop is 0.43% at 48.4 mW (limit 0.6%) after its M5
+       and M6 straps were made denser (runs/tbu_port_grid.rst). The top grid is built and
+       both nets pass the connectivity check; the top's IR check with the bump sources and
+       the flat IR script wait for a routed top.
    * - 10
      - A 500 x 250 um outline lets a partition grow only to 116 x 119 um, 7% above the cell
        estimate, before MISS_DEPTH or timing-driven growth.
@@ -121,7 +125,9 @@ First review
        synthesis at MISS_DEPTH 16 gave 36,735 cells. At MISS_DEPTH 8 the partition has
        30,595 cells and a 121.608 x 121.500 um outline at 53.8% utilization, and it placed
        with a WNS of -6.8 ps. The partition does not fit 116 x 119 um, so the top is
-       550 x 300 um, synthesized (16,784 cells) and floorplanned with its grid.
+       550 x 300 um. With the columns on a 0.432 um grid every channel is 11.88 um, and the
+       targets script passes the outline ratio (1.83:1), the bump grid, the channels and the
+       pin order on the top's clock-tree database.
    * - 11
      - Forty-second benches, mutants at two levels and the partition flow would take about
        twice the 20 minutes of a CI run.
