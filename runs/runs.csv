@@ -25,3 +25,15 @@ khamsin_tbu_place_regions,placement (failed DPL-0036),-0.636,-46.4,,,,
 khamsin_tbu_place,placement,-0.223,-23.8,,,,122311
 khamsin_tbu_cts_view_insertion,clock tree (2284 ps insertion from the placed view; before repair),-3.766,,-4.247,,,
 khamsin_tbu_cts,clock tree,-0.945,-613.0,-0.616,,,
+tbu_port_cts_late_p2,clock tree,-0.0098,-0.0216,0.0145,,,
+tbu_port_grt_late_p2,global route,-0.0211,-0.1287,0.0150,0,,
+tbu_port_eco_sizing,routed ECO (failed: detailed route signal 11),-0.0085,-0.0095,,,,
+tbu_port_route_dense_grid,final,-0.0093,-0.0999,0.0122,0,0,8718
+tbu_port_route_grt_margins,final (not kept),-0.0198,-0.0760,0.0117,0,0,
+tbu_port_signoff,signoff (26 passed; slack and electrical failed),-0.0093,-0.0979,0.0122,,0,
+khamsin_tbu_place_hub_band,placement,-0.4357,,,,,
+khamsin_tbu_place_queue_select,placement,-0.0808,,,,,
+khamsin_tbu_place_port_buffers,placement,-0.1074,-1.1117,,,,122340
+khamsin_tbu_cts_routed_views,clock tree,-0.3561,,0.0104,,,
+khamsin_tbu_grt_routed_views,global route (stopped unconverged at 56 min),,,,,,
+ci_coverage_both_levels,ci (11 min),,,,,,
