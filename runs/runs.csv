@@ -33,7 +33,7 @@ tbu_port_route_grt_margins,final (not kept),-0.0198,-0.0760,0.0117,0,0,
 tbu_port_signoff,signoff (26 passed; slack and electrical failed),-0.0093,-0.0979,0.0122,,0,
 khamsin_tbu_place_hub_band,placement,-0.4357,,,,,
 khamsin_tbu_place_queue_select,placement,-0.0808,,,,,
-khamsin_tbu_place_port_buffers,placement,-0.1074,-1.1117,,,,122340
+khamsin_tbu_place_port_buffers,placement,-0.1074,-1.1117,,,,
 khamsin_tbu_cts_routed_views,clock tree,-0.3561,,0.0104,,,
 khamsin_tbu_grt_routed_views,global route (stopped unconverged at 56 min),,,,,,
 ci_coverage_both_levels,ci (11 min),,,,,,
