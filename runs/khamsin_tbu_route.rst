@@ -69,3 +69,18 @@ long hops and giving their SI paths delay cells, keep repair buffers out of
 the middle channel's register bands, judge congestion at global route with
 ``-allow_congestion`` and its map before the full run, and move the request
 queue's enable logic next to its registers.
+
+A second global route of ``4_cts.odb`` with ``-allow_congestion`` and five
+congestion iterations, meant only to map the congestion, ran 23 minutes
+through repeated rounds of extra iterations (each taking non-default rules
+off more clock nets) without writing its report, and was stopped.
+
+Sign-off
+--------
+
+``signoff run signoff/khamsin_tbu.toml --out build/signoff/khamsin_tbu``
+ran whole on this state. The checks that need only the sources passed (lock,
+size, design, bench with 12 runs, coverage, mutants, goals; 8.484 G
+lookups/s, hit latency 4, 17,636 cells after synthesis). Every check that
+needs the final database, netlist or GDS failed for want of them, and each
+stands in ``signoff/pending``.
