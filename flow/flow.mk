@@ -93,6 +93,11 @@ $(PORT_DIR)/tbu_port_fast.lib: $(PORT_DIR)/3_place.odb $(PORT_SDC) $(STAGES)/abs
 	$(call stage,$(PORT_DIR),abstract.tcl,$(PORT_ENV) VIEW_CORNER=fast,_fast)
 
 # Top synthesis and floorplan on the partition's abstract
+# The column nodes come out of synthesis as modules of their own
+# (SYNTH_KEEP_MODULES); Yosys flattens them into the top's netlist, with
+# cell names under the instance name as before; opt_clean joins the port
+# nets, which flatten leaves as assignments that OpenROAD reads as nets of
+# their own (the columns' registers lost their clock).
 synth-top: $(TOP_DIR)/1_synth.v
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(FLOW_ROOT)/flow/khamsin_tbu/config.mk \
   $(PORT_DIR)/tbu_port.lef $(PORT_DIR)/tbu_port_slow.lib
@@ -101,7 +106,9 @@ $(TOP_DIR)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(FLOW_ROOT)/flow/khamsin_tbu/config
 	  PARTITION_VIEWS=$(PORT_DIR) clean_synth synth > $(TOP_DIR)/logs/synth.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/synth.log; exit 1; }
 	tail -1 $(TOP_DIR)/logs/synth.log
-	cp $(BUILD_DIR)/orfs/results/asap7/khamsin_tbu/base/1_2_yosys.v $@
+	yosys -q -p "read_verilog $(BUILD_DIR)/orfs/results/asap7/khamsin_tbu/base/1_2_yosys.v; \
+	  hierarchy -top khamsin_tbu; setattr -mod -unset keep_hierarchy; flatten; opt_clean -purge; \
+	  write_verilog -nohex -nodec -noattr $@"
 	cp $(BUILD_DIR)/orfs/results/asap7/khamsin_tbu/base/1_synth.sdc $(TOP_DIR)/1_synth.sdc
 	cp $(BUILD_DIR)/orfs/reports/asap7/khamsin_tbu/base/synth_stat.txt $(TOP_DIR)/logs/synth_stat.txt
 

@@ -32,5 +32,12 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 export SYNTH_HIERARCHICAL ?= 0
 
+# Keep each column node whole through synthesis (the build flattens the
+# netlist afterwards). Flattened at once, the hub's arbiters absorbed the
+# columns' FIFO read multiplexers, so every FIFO entry of every column ran
+# to the hub along the 11.88 um middle channel, and global routing of the
+# top overflowed there.
+export SYNTH_KEEP_MODULES = $(foreach c,0 1 2 3,tbu_column$$khamsin_tbu.u_column$(c))
+
 # Route the top on M1 to M7; M8 and M9 carry power
 export MAX_ROUTING_LAYER = M7

@@ -126,8 +126,12 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# Feed the hub from the root
-set net [clock_buffer clk_hub BUFx8_ASAP7_75t_L $centre_x [expr {$centre_y + 2.0}] $root]
+# Feed the hub from the root, with its buffer in the band above the top-row
+# partitions where the hub stands. At the root, 130 um below, the slew
+# repair cloned it, the hub's gates moved to the clone, and delay buffers
+# ahead of clk_hub no longer reached them.
+set hub_y [expr {([[[dict get $partitions 1] getBBox] yMax] / double($dbu) + [[$block getDieArea] yMax] / double($dbu)) / 2}]
+set net [clock_buffer clk_hub BUFx8_ASAP7_75t_L $centre_x $hub_y $root]
 foreach iterm [dict get $sinks hub] {
   $iterm connect $net
 }
@@ -242,6 +246,18 @@ foreach group {column0 column1 column2 column3 hub} {
   set left [expr {$sign * [lateness $group]}]
   set step [expr {abs($late) - $left}]
   set count 1
+  # A step the measure cannot see (the hub's tree once read 0.0 ps a buffer
+  # and took 11,922 of them): count with the slow corner's 18.5 ps of a
+  # BUFx2 a stage instead, and at most 20 buffers
+  if {$step < 2e-12} {
+    set bulk [expr {min(19, int(round($left / 18.5e-12)))}]
+    puts [format "top_cts: %s step measured %.1f ps; %d more buffers at 18.5 ps each" $group [expr {1e12 * $step}] $bulk]
+    if {$bulk > 0} { delay_ahead $lead_buffer $bulk }
+    incr count $bulk
+    estimate_parasitics -placement
+    set left [expr {$sign * [lateness $group]}]
+    set step 0
+  }
   if {$step > 0 && $left / $step > 3} {
     set bulk [expr {int($left / $step) - 2}]
     delay_ahead $lead_buffer $bulk

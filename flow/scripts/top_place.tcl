@@ -47,43 +47,48 @@ lassign [box_um [$block getDieArea]] - - die_width die_height
 puts [format "top_place: middle channel y %.3f to %.3f um, middle vertical channel x %.3f to %.3f um" \
   $channel_y0 $channel_y1 $spine_x0 $spine_x1]
 
-# Split the reset register that synthesis shared between the hub and the
+# Split the reset register if synthesis shared it between the hub and the
 # four column nodes. Each column gets its own register and inverter back,
-# so the partitions' rst_n starts next to their pins.
-set reset_net [$block findNet hub_reset_n]
-set net $reset_net
-set reset_flop ""
-while {$reset_flop eq ""} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[$driver findITerm QN] ne "NULL"} {
-      set reset_flop $driver
-    } else {
-      set net [[$driver findITerm A] getNet]
+# so the partitions' rst_n starts next to their pins. With the column nodes
+# kept whole through synthesis, each already has its own.
+if {[$block findInst {u_column0.port_rst_n$_DFF_P_}] ne "NULL"} {
+  puts "top_place: each column node has its own reset register"
+} else {
+  set reset_net [$block findNet hub_reset_n]
+  set net $reset_net
+  set reset_flop ""
+  while {$reset_flop eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm QN] ne "NULL"} {
+        set reset_flop $driver
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
     }
   }
-}
-$reset_flop rename {hub_reset_n$_DFF_P_}
-set reset_d [[$reset_flop findITerm D] getNet]
-set reset_clk [[$reset_flop findITerm CLK] getNet]
-for {set column 0} {$column < 4} {incr column} {
-  set flop [odb::dbInst_create $block [$reset_flop getMaster] "u_column$column.port_rst_n\$_DFF_P_"]
-  set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "u_column$column.port_rst_n_inverter"]
-  set qn [odb::dbNet_create $block "u_column$column.port_rst_n_inverted"]
-  set out [odb::dbNet_create $block "u_column$column.port_rst_n"]
-  [$flop findITerm D] connect $reset_d
-  [$flop findITerm CLK] connect $reset_clk
-  [$flop findITerm QN] connect $qn
-  [$inverter findITerm A] connect $qn
-  [$inverter findITerm Y] connect $out
-  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
-    set pin [[dict get $partitions $index] findITerm rst_n]
-    $pin disconnect
-    $pin connect $out
+  $reset_flop rename {hub_reset_n$_DFF_P_}
+  set reset_d [[$reset_flop findITerm D] getNet]
+  set reset_clk [[$reset_flop findITerm CLK] getNet]
+  for {set column 0} {$column < 4} {incr column} {
+    set flop [odb::dbInst_create $block [$reset_flop getMaster] "u_column$column.port_rst_n\$_DFF_P_"]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] "u_column$column.port_rst_n_inverter"]
+    set qn [odb::dbNet_create $block "u_column$column.port_rst_n_inverted"]
+    set out [odb::dbNet_create $block "u_column$column.port_rst_n"]
+    [$flop findITerm D] connect $reset_d
+    [$flop findITerm CLK] connect $reset_clk
+    [$flop findITerm QN] connect $qn
+    [$inverter findITerm A] connect $qn
+    [$inverter findITerm Y] connect $out
+    foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+      set pin [[dict get $partitions $index] findITerm rst_n]
+      $pin disconnect
+      $pin connect $out
+    }
   }
+  puts "top_place: reset register split into hub and four column registers"
 }
-puts "top_place: reset register split into hub and four column registers"
 
 # Swap every plain flop for the scan flop of its drive strength. The scan
 # flop has two more pins, so odb's swapMaster refuses it (ODB-0045): the flop
@@ -137,35 +142,80 @@ proc make_region {name boxes expressions} {
   puts [format "top_place: region %s (%s) holds %d cells" $name [join [lmap box $boxes {format "%.1f %.1f %.1f %.1f" {*}$box}] ", "] $count]
 }
 
-# Put each column node's registers in the middle channel between its
-# partitions, those of each partition in a band next to it. The strip
-# between the bands is left to logic, buffers and what the two share (the
-# walk select and the records to the fault log).
-set hub_x0 [expr {$spine_x0 - 8.0}]
-set hub_x1 [expr {$spine_x1 + 8.0}]
-for {set column 0} {$column < 4} {incr column} {
-  lassign [lindex $columns $column] x0 x1
-  set x0 [expr {max($x0 + $halo, $column == 2 ? $hub_x1 : 0)}]
-  set x1 [expr {min($x1 - $halo, $column == 1 ? $hub_x0 : $die_width)}]
-  make_region column${column}_bottom [list [list $x0 $channel_y0 $x1 [expr {$channel_middle - 1.5}]]] \
-    [list "^u_column$column\\.(g_\\w+\\\[0\\\]|\\w+_pulse\\\[0\\\]|fault_in_valid\\\[0\\\]|bist_fail_held\\\[\[0-4\]\\\])"]
-  make_region column${column}_top [list [list $x0 [expr {$channel_middle + 1.5}] $x1 $channel_y1]] \
-    [list "^u_column$column\\.(g_\\w+\\\[1\\\]|\\w+_pulse\\\[1\\\]|fault_in_valid\\\[1\\\]|bist_fail_held\\\[\[5-9\]\\\])"]
-}
-
-# Put the hub at the die centre, in the middle vertical channel between the
-# middle channel and the walker pins, and in the band under those pins. The
-# channel alone is 10 um wide, which stretched the fault log's read
-# multiplexer over 100 um.
+# The band above the top-row partitions, under the north pins
 lassign [box_um [[dict get $partitions 3] getBBox]] - - - north_y0
 set north_y0 [expr {$north_y0 + $halo}]
 set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
-make_region hub [list [list $spine_x0 [expr {$channel_y1 + 2.0}] $spine_x1 $north_y0] \
-  [list [expr {$spine_middle - 70.0}] $north_y0 [expr {$spine_middle + 70.0}] [expr {$die_height - 1.0}]]] \
+
+# Put each column node's two message FIFOs in the band above its column.
+# Their input is the fill distribution's message bus, which then runs along
+# the band from the hub, and their outputs drop to the partitions' dn pins
+# on M7 over the top-row partition. In the middle channel the 94-bit bus
+# and both FIFOs' read paths took more horizontal tracks than the channel
+# has (runs/khamsin_tbu_route.rst).
+set message_y1 [expr {$north_y0 + 8.0}]
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex $columns $column] x0 x1
+  make_region column${column}_messages [list [list [expr {$x0 + $halo}] $north_y0 [expr {$x1 - $halo}] $message_y1]] \
+    [list "^u_column$column\\.g_message\\\[\\d\\\]\\."]
+}
+
+# Put each column node's other registers in the middle channel next to the
+# pins that they serve. The partition's miss, fault and done pins lie in the
+# east part of its port edge, so those of the bottom partition (R0, port 2c)
+# come out in the column's east half and those of the top partition (R180,
+# port 2c+1) in its west half. Each half takes the whole height of the
+# channel.
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex $columns $column] x0 x1
+  set middle [expr {($x0 + $x1) / 2}]
+  make_region column${column}_bottom [list [list [expr {$middle + 0.5}] $channel_y0 [expr {$x1 - $halo}] $channel_y1]] \
+    [list "^u_column$column\\.(g_\\w+\\\[0\\\]|\\w+_pulse\\\[0\\\]|fault_in_valid\\\[0\\\]|bist_fail_held\\\[\[0-4\]\\\])"]
+  make_region column${column}_top [list [list [expr {$x0 + $halo}] $channel_y0 [expr {$middle - 0.5}] $channel_y1]] \
+    [list "^u_column$column\\.(g_\\w+\\\[1\\\]|\\w+_pulse\\\[1\\\]|fault_in_valid\\\[1\\\]|bist_fail_held\\\[\[5-9\]\\\])"]
+}
+
+# Put the hub in the band under the walker pins, above the message FIFOs.
+# With the hub at the die centre, every column's walk requests and fault
+# records ran east-west along the 11.88 um middle channel into the middle
+# vertical channel, and global routing overflowed there. From the band,
+# each column reaches the hub straight up on M7 over its top-row partition.
+make_region hub [list [list [expr {$spine_middle - 90.0}] [expr {$message_y1 + 0.5}] [expr {$spine_middle + 90.0}] [expr {$die_height - 1.0}]]] \
   {^(u_miss_arbiter|u_fill_distribution|u_update_sequencer|u_fault_log|u_bist_control|u_command_bridge|hub_reset_n)}
 
 # Put the ring node in the middle vertical channel near the south entry
 make_region ring [list [list $spine_x0 1.0 $spine_x1 60.0]] {^(u_ring_node|u_ring_reset_sync)\.}
+
+# The placer keeps other cells out of a region, so logic that synthesis left
+# without a module name was pushed out of the full channel into the channel
+# crossings. Give each such cell the group of the registers and cells it
+# connects to most, over two steps of fan-in and fan-out; nets of more than
+# 16 pins do not count. Left free, the hub's logic went round its region
+# and the fault log's read path missed setup by 675 ps at placement.
+foreach step {1 2} {
+  set joined [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL" && [$group getName] ne "ring"} { dict incr votes $group }
+      }
+    }
+    if {[dict size $votes]} {
+      dict set joined $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+  }
+  dict for {inst group} $joined { $group addInst $inst }
+  puts "top_place: step $step adds [dict size $joined] cells to the groups of their neighbours"
+}
+foreach group [$block getGroups] {
+  puts "top_place: group [$group getName] holds [llength [$group getInsts]] cells"
+}
 
 # Buffer every port at its pin. Without it the scan ports drove up to
 # 300 um of wire straight into a partition pin (458 ps at SS).
@@ -209,6 +259,57 @@ foreach region [$block getRegions] {
 }
 write_db $results/3_1_global.odb
 
+# Take the rows out of the vertical channels between the bands. The
+# partitions leave only M7 over them, which runs north-south, so a repeater
+# that legalization put halfway up a channel left a net with no way east or
+# west (global routing took such nets across the partitions on M3 and M5,
+# where they have no tracks). Cells then stand only in the middle channel,
+# in the bands north and south and near the crossings; the middle vertical
+# channel keeps its rows south of the middle channel for the clock trunk
+# and the ring node. This comes after global placement, which diverged with
+# blockages there (GPL-0305), and legalization moves the few cells it put
+# there; the end caps and taps of the removed rows go with them.
+lassign [box_um [[dict get $partitions 0] getBBox]] - south_y1
+set gaps [list [list 0.0 [expr {[lindex $columns 0 0] - $halo}]]]
+for {set column 0} {$column < 3} {incr column} {
+  lappend gaps [list [expr {[lindex $columns $column 1] + $halo}] [expr {[lindex $columns [expr {$column + 1}] 0] - $halo}]]
+}
+lappend gaps [list [expr {[lindex $columns 3 1] + $halo}] $die_width]
+set cleared {}
+foreach gap $gaps index {0 1 2 3 4} {
+  lassign $gap gx0 gx1
+  lappend cleared [list $gx0 [expr {$channel_y1 + 3.0}] $gx1 [expr {$north_y0 - 3.0}]]
+  if {$index != 2} { lappend cleared [list $gx0 [expr {$south_y1 + 3.0}] $gx1 [expr {$channel_y0 - 3.0}]] }
+}
+proc inside {box area} {
+  global dbu
+  lassign $area x0 y0 x1 y1
+  return [expr {[$box xMin] >= $x0 * $dbu - 1 && [$box xMax] <= $x1 * $dbu + 1 && \
+    [$box yMin] >= $y0 * $dbu - 1 && [$box yMax] <= $y1 * $dbu + 1}]
+}
+set rows_removed 0
+set cells_removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach area $cleared {
+    if {![inside $box $area]} continue
+    odb::dbRow_destroy $row
+    incr rows_removed
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isEndCap] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  foreach area $cleared {
+    if {![inside [$inst getBBox] $area]} continue
+    odb::dbInst_destroy $inst
+    incr cells_removed
+    break
+  }
+}
+puts "top_place: $rows_removed rows and their $cells_removed end caps and taps taken out of the vertical channels"
+
+
 # Put each column's reset register between the rst_n pins of its partitions
 for {set column 0} {$column < 4} {incr column} {
   set xs {}
@@ -218,7 +319,9 @@ for {set column 0} {$column < 4} {incr column} {
   }
   set x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
   place_inst -name "u_column$column.port_rst_n\$_DFF_P_" -location [list $x $channel_middle] -status PLACED
-  place_inst -name "u_column$column.port_rst_n_inverter" -location [list [expr {$x + 1.5}] $channel_middle] -status PLACED
+  if {[$block findInst "u_column$column.port_rst_n_inverter"] ne "NULL"} {
+    place_inst -name "u_column$column.port_rst_n_inverter" -location [list [expr {$x + 1.5}] $channel_middle] -status PLACED
+  }
 }
 
 # Find the clock port behind a clock pin, through clock gates
@@ -243,7 +346,10 @@ foreach inst [$block getInsts] {
   set source [clock_source $inst]
   if {![dict exists $flops $source]} { error "scan flop [$inst getName] has clock '$source'" }
   lassign [$inst getLocation] x y
-  set bin [expr {int($x / (5.0 * $dbu))}]
+  # Bands from the south: below the middle channel, in it, above it. Each
+  # band is walked on its own, so a chain crosses between bands only twice.
+  set band [expr {$y < $channel_y0 * $dbu - 2 * $dbu ? 0 : ($y > $channel_y1 * $dbu + 2 * $dbu ? 2 : 1)}]
+  set bin [expr {$band * 1000 + int($x / (5.0 * $dbu))}]
   set key [expr {$bin % 2 ? -$y : $y}]
   dict lappend flops $source [list $bin $key [$inst getName] $inst]
 }

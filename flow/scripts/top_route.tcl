@@ -10,11 +10,34 @@ unset_case_analysis [get_ports scan_enable]
 set_false_path -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 
-# Route signals on M2 to M7, clocks from M4; M8 and M9 carry power alone
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -guide_file $results/route.guide -congestion_iterations 30 \
+# Route signals on M2 to M7, clocks from M4; M8 and M9 carry power alone.
+# The global router treats a layer as unreachable where the layers below it
+# are blocked and the one above it lies outside the routing range: with M7
+# as the top routing layer it gave M7 no tracks over the partitions (GRT-0053
+# counted 1,152,709 M7 resources, against 1,667,810 with M8 in the range),
+# and every net that crosses a partition went on M3 or M5 through it. M8 is
+# therefore in the range with all of its tracks taken away, and detailed
+# routing stops at M7.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M8 1.0
+
+# Keep the double-spacing rule on the trunk and H-tree only; on the leaf
+# nets the router took it off a few at a time, each time routing again
+set ndr_cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[regexp {^clk_(trunk|root|branch|tap|partitions)} [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr ndr_cleared
+}
+puts "top_route: double-spacing rule taken off $ndr_cleared leaf clock nets"
+
+global_route -guide_file $results/route.guide -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $results/reports/congestion.rpt -verbose
+write_db $results/5_0_grt_unrepaired.odb
 
 # Repair on global-route parasitics at both corners
 estimate_parasitics -global_routing
@@ -26,7 +49,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement -max_displacement {600 200}
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -guide_file $results/route.guide
+global_route -end_incremental -allow_congestion -guide_file $results/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -34,6 +57,7 @@ report_tns
 write_db $results/5_1_grt.odb
 
 # Route the wires
-detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas
 write_db $results/5_route.odb
