@@ -733,10 +733,18 @@ After the partitions are snapped to the placement grid, the vertical channels me
      - (13.8 + 133.6c, 22.5) um
      - (13.8 + 133.6c, 156.0) um
 
-Every port edge faces the middle channel, where the column node sits. The hub sits at the die
-centre, below the walker pins, where the middle channel meets the middle vertical channel.
-The top routes on M1 to M7 and uses only M7 over a partition, so east-west top routing runs
-in the channels.
+Every port edge faces the middle channel, where the column node sits: the bottom partition's
+registers in the column's east half and the top partition's in its west half, next to the
+pins they serve. The top routes on M1 to M7 and uses only M7 over a partition, so east-west
+top routing runs in the channels and in the bands north and south of the partitions. The
+first layout put the hub at the die centre, where the middle channel meets the middle
+vertical channel, and global routing overflowed in the middle channel (the record of the
+top's global-route congestion gives the figures). The built top therefore puts the hub
+(miss arbiter, fill distribution, update sequencer, fault log, BIST control, command bridge)
+in the band under the walker pins, and each column node's two message FIFOs in the band above
+its own column; the columns reach both straight up on M7 over their top-row partitions. The
+vertical channels have no rows between the bands, so that no repeater stands where a net has
+no way east or west.
 
 The north edge carries every wide interface, in this order from the west: p0, p1, p2, p3,
 walker, p4, p5, p6, p7. Each port's 132 ``req`` and ``rsp`` pins sit on M7 within 28 nm of
@@ -762,7 +770,8 @@ and its column node.
 The port budgets count from the mean clock arrival at the top's registers. Every top register
 on ``clk``, the hub's included, is therefore balanced to the latency of the partitions'
 registers, which is the tap latency plus the insertion delay in the partition's Liberty view.
-The hub sits near the root and gets the delay that makes up the difference.
+The hub's clock buffer stands in the band under the walker pins, fed from the root, and
+gets the delay that makes up the difference.
 
 Inside the partition the macro clock pins hang one or two levels above the register leaves,
 about 60 ps early. This covers the macros' 50 ps input hold and gives the SRAM read path

@@ -14,7 +14,7 @@ define top_stage
 	tail -1 $(TOP_DIR)/logs/$(basename $(1)).log
 endef
 
-.PHONY: place-top cts-top route-top final-top gds-top signoff-top-layout
+.PHONY: place-top cts-top grt-top route-top final-top gds-top signoff-top-layout
 
 place-top: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(STAGES)/top_place.tcl
@@ -25,11 +25,15 @@ cts-top: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(STAGES)/top_cts.tcl $(STAGES)/top_corners.tcl
 	$(call top_stage,top_cts.tcl)
 
-# Global route with repair, then detailed route
-route-top: $(TOP_DIR)/5_route.odb
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(STAGES)/top_route.tcl
+# Global route with slew repair, then detailed route
+grt-top: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(STAGES)/top_route.tcl
 	mkdir -p $(TOP_DIR)/reports
 	$(call top_stage,top_route.tcl)
+
+route-top: $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl
+	$(call top_stage,top_droute.tcl)
 
 # Fill, netlist, parasitics and final timing
 final-top: $(TOP_DIR)/6_final.odb

@@ -37,3 +37,10 @@ khamsin_tbu_place_port_buffers,placement,-0.1074,-1.1117,,,,
 khamsin_tbu_cts_routed_views,clock tree,-0.3561,,0.0104,,,
 khamsin_tbu_grt_routed_views,global route (stopped unconverged at 56 min),,,,,,
 ci_coverage_both_levels,ci (11 min),,,,,,
+khamsin_tbu_grt_diag_first_pass,global route (diagnostic; 3 iterations; allow congestion),,,,657647,,
+khamsin_tbu_grt_diag_hub_band,global route (diagnostic on placement),,,,377364,,
+khamsin_tbu_grt_diag_columns_whole,global route (diagnostic on placement),,,,342029,,
+khamsin_tbu_grt_diag_channel_rows,global route (diagnostic on placement),-0.2089,-23.8422,,366700,,
+khamsin_tbu_grt_diag_m8_range,global route (diagnostic on placement),-0.2089,-23.8422,,39795,,
+khamsin_tbu_cts_second_pass,clock tree,-0.2812,-37.0985,0.0121,,,
+khamsin_tbu_grt_second_pass,global route (8 iterations; allow congestion),,,,30993,,

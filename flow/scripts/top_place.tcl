@@ -152,7 +152,7 @@ set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
 # the band from the hub, and their outputs drop to the partitions' dn pins
 # on M7 over the top-row partition. In the middle channel the 94-bit bus
 # and both FIFOs' read paths took more horizontal tracks than the channel
-# has (runs/khamsin_tbu_route.rst).
+# has (see the record of the top's global-route congestion).
 set message_y1 [expr {$north_y0 + 8.0}]
 for {set column 0} {$column < 4} {incr column} {
   lassign [lindex $columns $column] x0 x1

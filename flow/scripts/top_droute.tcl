@@ -1,0 +1,26 @@
+# Top detailed routing on the global route's guides
+
+source [file dirname [info script]]/top_corners.tcl
+read_db $results/5_1_grt.odb
+
+# M8 has no signal tracks in global routing, yet pin access at the north
+# edge left a guide or two on it (p6_req_data[44], p0_rsp_data[26]): move
+# them to M7, where the pins are, so the wires stop at M7
+set m7 [[ord::get_db_tech] findLayer M7]
+set m8 [[ord::get_db_tech] findLayer M8]
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] ne $m8} continue
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $m7 $via $box 0
+    incr moved
+  }
+}
+puts "top_droute: $moved guides moved from M8 to M7"
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+write_db $results/5_route.odb
