@@ -127,3 +127,41 @@ in the band, and the loop falls back to a nominal 18.5 ps a buffer, at most
 The hub now reaches its clock 89 ps after the partitions' registers: the
 first delay buffer read 10.9 ps and the next fifteen more each. The loop adds
 buffers but never takes one out.
+
+Global and detailed routing of the clock-tree database
+------------------------------------------------------
+
+``make grt-top`` (12 threads) routed the clock-tree database with M2 and M3
+at 0.25, M4 to M6 at 0.15, M7 at 0.05 and M8 in the range with no tracks,
+eight congestion iterations and ``-allow_congestion``. The double-spacing
+rule stays on the trunk and the H-tree only.
+
+.. code-block:: none
+
+   M7         Vertical      2346109       1904801          18.81%
+   M8         Horizontal    2417451             0          100.00%
+   Total          8499505       2002629           23.56%            24 / 22 / 30993
+   [INFO GRT-0303] Global routing runtime = 00:08:05
+   worst slack max -897.83
+   worst slack min -290.74
+
+The 30,993 overflowed gcells lie mostly in the middle channel over column 1
+(horizontal) and on M7 over the top-row partitions of columns 1 and 2, under
+the hub, where the DMA buses, the message FIFOs' dn buses and the columns'
+records and walk requests all cross. Some nets still cross a partition below
+M7 (``dn_data`` bits of ports 3 and 5 through 213 gcells each).
+
+Setup repair on the global-route parasitics found 1,848 endpoints at
+-774.9 ps and had not ended after ten minutes; hold repair found 2,578 at
+-290.7 ps (scan inputs of the message FIFOs in the band) and had not ended
+after six. Both runs were stopped, and the route stage now repairs slew and
+capacitance only (310 buffers on 231 nets); setup and hold rest with the
+clock-tree stage. The first detailed route with the removed
+``-bottom_routing_layer`` option stopped at once (DRT-0509); with the layers
+set by ``set_routing_layers`` it stopped on two M8 pin guides at the north
+edge (DRT-0155), which the stage now moves to M7.
+
+Detailed routing is capped at six passes. A first run with 14 threads was
+killed by the kernel's out-of-memory handler 11 minutes in (18.4 GB resident)
+while a CI run shared the machine; its first pass stood at 50,793 violations
+at 60%. It was started again alone.

@@ -24,7 +24,7 @@ named gives each.
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top timing, IR, DRC, LVS | SIGNOFF PASS | not run: global route did not converge | runs/khamsin_tbu_route.rst |
+| Top timing, IR, DRC, LVS | SIGNOFF PASS | TOPROUTE | runs/khamsin_tbu_congestion.rst |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.2% lines, 97.5% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
@@ -72,7 +72,11 @@ On the partition's final netlist, the scan shift through all four chains (4,820 
 four-state run after reset and the BIST of its five macros pass; the targets script passes
 on the partition and the top's clock-tree database.
 
-Open: the partition's setup (-9.3 ps) and slew misses; the top's routing, GDS and sign-off,
-and with them flat timing, flat IR and the top-level scan, four-state and BIST runs on a
-final netlist. RTL freeze is not declared: the top's clock-tree database still misses setup
-by up to 342 ps at the miss arbiter's request queue, which may need RTL changes.
+The top's global routing now converges to a few tens of thousands of overflowed gcells
+instead of running on: the router had given M7 no tracks over the partitions while M7 was
+its top layer, flat synthesis had merged the column nodes' FIFO read multiplexers into the
+hub, and the hub stood in the middle channel. The column nodes are kept whole through
+synthesis, and the hub and the columns' message FIFOs stand in the band above the top-row
+partitions (runs/khamsin_tbu_congestion.rst).
+
+TOPSTATE
