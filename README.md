@@ -8,8 +8,8 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 ![Routed partition](doc/pictures/tbu_port_final.png)
 
-The design is not signed off. The figures below come from runs on commit 9ac3346; the run
-named gives each.
+The design is not signed off. The figures below come from runs on commit 9ac3346, the top's
+global-route figures from runs on commit 05bf183; the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ named gives each.
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top timing, IR, DRC, LVS | SIGNOFF PASS | TOPROUTE | runs/khamsin_tbu_congestion.rst |
+| Top timing, IR, DRC, LVS | SIGNOFF PASS | not run: global route leaves 30,993 overflowed gcells, detailed route in progress | runs/khamsin_tbu_congestion.rst |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.2% lines, 97.5% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
@@ -72,11 +72,15 @@ On the partition's final netlist, the scan shift through all four chains (4,820 
 four-state run after reset and the BIST of its five macros pass; the targets script passes
 on the partition and the top's clock-tree database.
 
-The top's global routing now converges to a few tens of thousands of overflowed gcells
-instead of running on: the router had given M7 no tracks over the partitions while M7 was
+The top's global routing now ends in eight minutes with 30,993 overflowed gcells, where
+the first pass ran 56 minutes without ending: the router had given M7 no tracks over the partitions while M7 was
 its top layer, flat synthesis had merged the column nodes' FIFO read multiplexers into the
 hub, and the hub stood in the middle channel. The column nodes are kept whole through
 synthesis, and the hub and the columns' message FIFOs stand in the band above the top-row
 partitions (runs/khamsin_tbu_congestion.rst).
 
-TOPSTATE
+Open: the partition's setup (-9.3 ps) and slew misses; the top's detailed routing, GDS
+and sign-off, and with them flat timing, flat IR and the top-level scan, four-state and BIST
+runs on a final netlist. The top's clock-tree database misses setup by 281.2 ps at the slow
+corner (column records and walk requests into the hub's arbiters), and its hub registers
+reach their clock 89 ps after the partitions' registers. RTL freeze is not declared.
