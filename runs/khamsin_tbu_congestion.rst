@@ -165,3 +165,26 @@ Detailed routing is capped at six passes. A first run with 14 threads was
 killed by the kernel's out-of-memory handler 11 minutes in (18.4 GB resident)
 while a CI run shared the machine; its first pass stood at 50,793 violations
 at 60%. It was started again alone.
+
+The run alone (14 threads, 22.4 GB at most so far):
+
+.. code-block:: none
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 92302.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 38111.
+
+Each pass takes 10 to 16 minutes.
+
+Next
+----
+
+* Spread the demand on M7 over the top-row partitions of columns 1 and 2:
+  the hub's band is 180 um wide above them, and the message FIFOs' dn buses,
+  the DMA buses and the columns' hub traffic all cross there.
+* Balance the hub's clock without overshoot (take delay buffers out again
+  when the hub comes out late) and chain the band's scan flops by clock
+  tree, which should remove most of the 9,157 hold buffers.
+* Close the column-to-hub setup paths (-281.2 ps) before routing, since
+  repair on global-route parasitics did not end.
