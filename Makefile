@@ -40,8 +40,9 @@ ci-flow:
 	$(MAKE) --no-print-directory abstract-port synth-top
 	signoff run signoff/khamsin_tbu.toml --early build/khamsin_tbu/1_synth.v --out build/ci/khamsin_tbu.early
 
-# Layout pictures for the documents: the routed partition and the top with
-# its clock tree. Run it once those databases exist; it builds neither.
+# Layout pictures for the documents: the routed partition, the top with its
+# clock tree and, once it exists, the top's final database. Run it once those
+# databases exist; it builds none of them.
 .PHONY: pictures
 pictures:
 	test -f build/tbu_port/6_final.odb && test -f build/khamsin_tbu/4_cts.odb
@@ -55,3 +56,6 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd def_path=build/pictures/khamsin_tbu_cts.def \
 	  -rd extra_lef=$(abspath build/tbu_port/tbu_port.lef) \
 	  -rd out_path=doc/pictures/khamsin_tbu_cts.png -rd width=1100 -rd height=600
+	test ! -f build/khamsin_tbu/6_final.def || klayout -zz -r scripts/layout_picture.py \
+	  -rd def_path=build/khamsin_tbu/6_final.def -rd extra_lef=$(abspath build/tbu_port/tbu_port.lef) \
+	  -rd out_path=doc/pictures/khamsin_tbu_final.png -rd width=1100 -rd height=600

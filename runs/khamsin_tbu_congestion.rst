@@ -166,16 +166,37 @@ killed by the kernel's out-of-memory handler 11 minutes in (18.4 GB resident)
 while a CI run shared the machine; its first pass stood at 50,793 violations
 at 60%. It was started again alone.
 
-The run alone (14 threads, 22.4 GB at most so far):
+The run alone (``make route-top``, 14 threads) took 8,268 s and 24.5 GB and
+made seven passes (0 to 6; the cap of six counts from zero):
 
 .. code-block:: none
 
-   [INFO DRT-0195] Start 0th optimization iteration.
    [INFO DRT-0199]   Number of violations = 92302.
-   [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 38111.
+   [INFO DRT-0199]   Number of violations = 35863.
+   [INFO DRT-0199]   Number of violations = 27994.
+   [INFO DRT-0199]   Number of violations = 25513.
+   [INFO DRT-0199]   Number of violations = 24110.
+   [INFO DRT-0199]   Number of violations = 23127.
+   [INFO ANT-0002] Found 0 net violations.
 
-Each pass takes 10 to 16 minutes.
+Of the 23,127 violations left (9,509 shorts, 7,798 end-of-line keep-outs,
+2,165 metal spacing), 17,324 lie in the middle channel over columns 1 and 2
+and 2,267 over the partitions (counted from the router's report by
+location); by layer, M2 7,394, M4 5,903, M3 3,636 and M6 3,267. The middle
+channel next to the hub remains the bottleneck.
+
+``make final-top`` (fill, netlist, extraction, both corners on the same
+SPEF) on this dirty database read:
+
+.. code-block:: none
+
+   worst slack max -612.23
+   worst slack min -223.14
+   tns max -232894.91
+
+These figures rest on a database with shorts and are not sign-off figures.
+No whole sign-off run of the routed top was made in this pass.
 
 Next
 ----

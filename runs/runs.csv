@@ -44,3 +44,5 @@ khamsin_tbu_grt_diag_channel_rows,global route (diagnostic on placement),-0.2089
 khamsin_tbu_grt_diag_m8_range,global route (diagnostic on placement),-0.2089,-23.8422,,39795,,
 khamsin_tbu_cts_second_pass,clock tree,-0.2812,-37.0985,0.0121,,,
 khamsin_tbu_grt_second_pass,global route (8 iterations; allow congestion),,,,30993,,
+khamsin_tbu_route_second_pass,detailed route (7 passes; 8268 s),,,,,23127,
+khamsin_tbu_final_second_pass,final (on the routed database with violations),-0.6122,-232.8949,-0.2231,,23127,

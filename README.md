@@ -9,7 +9,7 @@ distribution, the update sequencer, the fault log, BIST control and the register
 ![Routed partition](doc/pictures/tbu_port_final.png)
 
 The design is not signed off. The figures below come from runs on commit 9ac3346, the top's
-global-route figures from runs on commit 05bf183; the run named gives each.
+routing figures from runs on commit 05bf183 (detailed routing capped by commit ea00bd5); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ global-route figures from runs on commit 05bf183; the run named gives each.
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top timing, IR, DRC, LVS | SIGNOFF PASS | not run: global route leaves 30,993 overflowed gcells, detailed route in progress | runs/khamsin_tbu_congestion.rst |
+| Top timing, IR, DRC, LVS | SIGNOFF PASS | not run; routed with 23,127 routing violations, -612 ps setup at SS (flow report) | runs/khamsin_tbu_congestion.rst |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.2% lines, 97.5% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
@@ -79,8 +79,16 @@ hub, and the hub stood in the middle channel. The column nodes are kept whole th
 synthesis, and the hub and the columns' message FIFOs stand in the band above the top-row
 partitions (runs/khamsin_tbu_congestion.rst).
 
-Open: the partition's setup (-9.3 ps) and slew misses; the top's detailed routing, GDS
-and sign-off, and with them flat timing, flat IR and the top-level scan, four-state and BIST
-runs on a final netlist. The top's clock-tree database misses setup by 281.2 ps at the slow
-corner (column records and walk requests into the hub's arbiters), and its hub registers
-reach their clock 89 ps after the partitions' registers. RTL freeze is not declared.
+The second pass reached a final database and GDS of the top (`make gds-top`), with 23,127
+detailed-routing violations left after seven passes, three quarters of them in the middle
+channel over columns 1 and 2; on it the flow's report reads -612 ps setup at SS and -223 ps
+hold at FF. These are not sign-off figures.
+
+![Top after detailed routing](doc/pictures/khamsin_tbu_final.png)
+
+Open: the partition's setup (-9.3 ps) and slew misses; a clean route of the top and its
+whole sign-off run, and with them flat timing, flat IR and the top-level scan, four-state
+and BIST runs on a final netlist. The top's clock-tree database misses setup by 281.2 ps at
+the slow corner (column records and walk requests into the hub's arbiters), and its hub
+registers reach their clock 89 ps after the partitions' registers. RTL freeze is not
+declared.
