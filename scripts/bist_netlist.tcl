@@ -8,8 +8,8 @@ set root [file normalize [file dirname [info script]]/..]
 set work [expr {[info exists ::env(BIST_WORK)] ? $::env(BIST_WORK) : "$root/build/checks/bist"}]
 set timeout [expr {[info exists ::env(BIST_TIMEOUT)] ? $::env(BIST_TIMEOUT) : 3600}]
 set plusargs [expr {[info exists ::env(BIST_PLUSARGS)] ? $::env(BIST_PLUSARGS) : ""}]
-set models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
-set cells [concat [glob $models/asap7sc7p5t_*_RVT_*.v] [list $models/empty.v]]
+source [file dirname [info script]]/cell_models.tcl
+set cells [cell_models $work/models]
 set macros [expr {[info exists ::env(BIST_MODELS)] ? $::env(BIST_MODELS) : [glob $root/tb/macros/*.sv]}]
 foreach model $macros {
   puts "bist_netlist: macro model $model"

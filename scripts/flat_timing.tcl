@@ -79,12 +79,34 @@ proc analyse {mode role corner} {
   with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $report -> total]} { error "unparsed annotation report: $report" }
   set unannotated [dict create]
+  set unloaded 0
   foreach line [lrange [split $report \n] 1 end] {
     set pin [string trim $line]
     if {[string match Found* $pin]} break
     if {$pin eq ""} continue
+
+    # Leave out drivers that reach no load (the clock tree's dummy loads,
+    # unread inputs): they have no wire for a SPEF to describe
+    if {[llength [get_pins -quiet $pin]]} {
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+    } elseif {[llength [get_ports -quiet $pin]]} {
+      set net [get_nets -quiet $pin]
+    } else {
+      error "unannotated driver $pin not found"
+    }
+    set loads 0
+    if {$net ne ""} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads == 0} {
+      incr unloaded
+      incr total -1
+      continue
+    }
     dict incr unannotated [expr {[regexp {^(u_port\d)/} $pin -> copy] ? $copy : "top"}]
   }
+  puts "flat_timing: $unloaded drivers without a load left out"
   puts "flat_timing: $total drivers without parasitics ([expr {[dict size $unannotated] ? $unannotated : "none"}])"
 
   # Without the top's SPEF, the partition's output buffers drive nets that

@@ -6,8 +6,8 @@
 set root [file normalize [file dirname [info script]]/..]
 set work [expr {[info exists ::env(FOURSTATE_WORK)] ? $::env(FOURSTATE_WORK) : "$root/build/checks/fourstate"}]
 set timeout [expr {[info exists ::env(FOURSTATE_TIMEOUT)] ? $::env(FOURSTATE_TIMEOUT) : 1800}]
-set models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
-set cells [concat [glob $models/asap7sc7p5t_*_RVT_*.v] [list $models/empty.v]]
+source [file dirname [info script]]/cell_models.tcl
+set cells [cell_models $work/models]
 set macros [glob $root/tb/macros/*.sv]
 
 # RTL of each level, packages first

@@ -282,8 +282,8 @@ endmodule}
 close $stream
 
 # Compile and run in Icarus with the kit's cell models and the macro models
-set models $platform/verilog/stdcell
-set cells [concat [glob $models/asap7sc7p5t_*_RVT_*.v] [list $models/empty.v]]
+source [file dirname [info script]]/cell_models.tcl
+set cells [cell_models $work/models]
 set macros [glob [file dirname [info script]]/../tb/macros/*.sv]
 proc run {label limit command} {
   puts "scan_shift: $label"

@@ -120,6 +120,37 @@ sources.VSS = [
   ["M9", 523.040, 269.0], ["M9", 523.040, 275.0], ["M9", 523.040, 281.0],
 ]
 
+# Reserved bits of the walker port (interface specification, "Walker port")
+[[allow]]
+what = "constant_output"
+names = ["walk_req_data[53]", "walk_req_data[54]", "walk_req_data[55]", "walk_req_data[56]",
+  "walk_req_data[57]", "walk_req_data[58]", "walk_req_data[59]", "walk_req_data[60]",
+  "walk_req_data[61]", "walk_req_data[62]"]
+reason = "bits 62:53 of a walk request are zero in both kinds; an acknowledgment uses bits 7:0 and 63 only"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "walk_fill_data[91]", "walk_fill_data[92]", "walk_fill_data[93]", "walk_fill_data[94]",
+  "walk_fill_data[95]", "walk_fill_data[96]", "walk_fill_data[97]", "walk_fill_data[98]",
+  "walk_fill_data[99]", "walk_fill_data[100]", "walk_fill_data[101]", "walk_fill_data[102]",
+  "walk_fill_data[103]", "walk_fill_data[104]", "walk_fill_data[105]", "walk_fill_data[106]",
+  "walk_fill_data[107]", "walk_fill_data[108]", "walk_fill_data[109]", "walk_fill_data[110]",
+  "walk_fill_data[111]", "walk_fill_data[112]", "walk_fill_data[113]", "walk_fill_data[114]",
+  "walk_fill_data[115]", "walk_fill_data[116]", "walk_fill_data[117]", "walk_fill_data[118]",
+  "walk_fill_data[119]", "walk_fill_data[120]", "walk_fill_data[121]", "walk_fill_data[122]",
+  "walk_fill_data[123]", "walk_fill_data[124]", "walk_fill_data[125]"]
+reason = "bits 125:91 of a walk fill are zero in every kind; the top forwards bits 127:126 and 90:0"
+
+# Outputs of the partition that a tie cell drives (see the partition's own
+# constant_output entries). Its timing view gives them a constant function
+# and no arc, so the search takes them as asynchronous inputs to the top's
+# registers and output ports that carry them on.
+[[crossing]]
+scheme = "static"
+from = ["u_port*.rsp_data[51]", "u_port*.fault_data[68]", "u_port*.miss_data[45]", "u_port*.miss_data[46]"]
+reason = "tied inside tbu_port: bit 3 of the fault code (codes 0 to 5 only) and the top two slot bits at MISS_DEPTH 8"
+
 # Asynchronous resets, each into its own reset synchronizer
 [[crossing]]
 scheme = "reset"

@@ -13,6 +13,20 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
+
+# A net that bears an instance's name (the clock tree's buffers name their
+# output nets after themselves) makes the written netlist unreadable to
+# Yosys: give each such net a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "top_final: $renamed nets renamed away from instance names"
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
