@@ -425,6 +425,38 @@ each partition, fans out ``dn`` through a two-entry queue for each partition and
 their reset. Walk requests and fault records travel apart, so a stalled walker never holds
 back a fault record.
 
+The hub stands in the band at the north edge, up to about 350 um of wire from a column node,
+so the walk and fault handshakes between them run from register to register with only a few
+gates at either end. The miss arbiter and the fault log register every column offer before
+they arbitrate, and a column acts on a grant register of the hub directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Column registers
+     - Hub registers
+   * - walk request
+     - miss skid heads, ``select_top``
+     - ``offer_valid``, ``offer_more``, ``offer`` in ``u_miss_arbiter``
+   * - fault record
+     - fault queue head, ``pending_lost``, ``offered_queue``, ``offered_lost``
+     - ``offer_valid``, ``offer`` in ``u_fault_log``
+   * - grant
+     - none, ``walk_pop`` and ``record_pop`` act on the skids and queues
+     - ``column_grant``, ``grant``
+
+A grant therefore takes an offer that is one cycle old. The column keeps its walk offer
+steady while it is valid, because it chooses the partition from a register that moves only
+after a pop or while nothing is offered. For fault records it keeps a copy of what it offered
+in the last cycle, so a pop removes exactly the record and the lost count that the hub took,
+and losses counted since stay for the next record. A source is not granted again until its
+pop shows in the hub's register. A column can be granted again two cycles after a grant when
+it held a second request, and three cycles after it otherwise. A fault source waits three
+cycles from grant to grant. The offer registers add one cycle to the walk request path and one
+to the fault record path at the top. The walker can still take one walk request a cycle when
+several columns have requests.
+
 The miss arbiter sends invalidation acknowledgments first, then walk requests in round robin
 over the columns, through a three-entry output queue. The fill distribution takes
 ``walk_fill`` into an input queue and builds one ordered ``dn`` stream, with BIST starts
@@ -443,7 +475,7 @@ partitions have taken it, and reads ``BIST_RESULT`` live from the partitions' he
 ``bist_fail``. It reports BIST as running from ``BIST_START`` until all eight ``bist_done``
 pulses have arrived.
 
-The top has 80 clock gates.
+The top has 92 clock gates.
 
 Ring crossing
 ~~~~~~~~~~~~~

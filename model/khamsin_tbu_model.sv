@@ -5,6 +5,10 @@ package khamsin_tbu_model_pkg;
 
   localparam int PORTS = 8;
   localparam int MAX_INVALIDATIONS = 4;
+  // The model sees an invalidation on walk_fill, and the top takes three
+  // cycles or more, behind other messages, to hand it to dn. A walk begun
+  // in that gap can be covered by it.
+  localparam int DN_DELAY = 8;
   localparam logic [31:0] ID_VALUE = 32'h4B544255;
 
   // Ring addresses
@@ -813,6 +817,7 @@ package khamsin_tbu_model_pkg;
         fault_log.ports[p] = ports[p];
         walker.ports[p] = ports[p];
         partitions[p] = new($sformatf("port%0d", p), depth);
+        partitions[p].invalidation_delay = DN_DELAY;
       end
     endfunction
 

@@ -338,6 +338,8 @@ package tbu_model_pkg;
     int drain_slack = 2;
     // Cycles from a fill's slot to the point where every later lookup sees it
     int settle_cycles = 16;
+    // Cycles by which an invalidation can reach dn after it is reported here
+    int invalidation_delay = 0;
     int max_messages = 40;
     int verbose = 0;
 
@@ -731,7 +733,8 @@ package tbu_model_pkg;
 
       // An invalidation taken while a request for the page was in flight may have covered this entry
       foreach (recent_invalidations[i]) begin
-        if (recent_invalidations[i].accepted >= w.window_start && covers(recent_invalidations[i], w.fields.ctx, w.fields.vpn))
+        if (recent_invalidations[i].accepted + longint'(invalidation_delay) >= w.window_start
+            && covers(recent_invalidations[i], w.fields.ctx, w.fields.vpn))
           w.stale = STALE_MAYBE;
       end
       walks[int'(w.fields.slot)] = w;
@@ -801,7 +804,8 @@ package tbu_model_pkg;
       op.vpn = vpn;
       pending.push_back(op);
       recent_invalidations.push_back(op);
-      while (recent_invalidations.size() > 0 && recent_invalidations[0].accepted < oldest_outstanding(cycle) - 4)
+      while (recent_invalidations.size() > 0
+             && recent_invalidations[0].accepted + longint'(invalidation_delay) < oldest_outstanding(cycle) - 4)
         void'(recent_invalidations.pop_front());
       foreach (fills[k]) begin
         tbu_model_fill page[$] = fills[k];

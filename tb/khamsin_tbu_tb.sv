@@ -1952,6 +1952,20 @@ module khamsin_tbu_tb;
       wait_cycles(20);
       drain_fault_log(1);
     end
+
+    // A lone record must enter the log exactly once. A second grant before
+    // the column's pop reaches the hub would log it twice.
+    for (int p = 0; p < 8; p++) begin
+      $display("lone fault record on port %0d with the log empty", p);
+      send(p, page_va({28'h0F4_0000, 8'(p)}, 12'h000), 6'd40, 2'd0, 1'b1);
+      wait_idle(8'hFF, 500, "lone fault");
+      wait_cycles(20);
+      ring_read(ADDR_FAULT_COUNT, count);
+      if (count[3:0] != 1) begin
+        fail($sformatf("FAULT_COUNT %0d after one record from port %0d, expected 1", count[3:0], p));
+      end
+      drain_fault_log(0);
+    end
   endtask
 
   // Every register, statuses, busy and pass-through

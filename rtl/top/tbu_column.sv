@@ -49,8 +49,11 @@ module tbu_column #(
   logic [1:0]       miss_head_valid;
   logic [1:0][49:0] miss_head;
   logic [1:0]       miss_pop;
+  logic [1:0]       miss_push;
   logic             select_top;
-  logic             last_top;
+  logic             selected_valid;
+  logic             selected_push;
+  logic             other_waiting;
   logic [2:0]       walk_port;
   logic [49:0]      selected_miss;
 
@@ -63,6 +66,11 @@ module tbu_column #(
   logic [1:0]       queue_pop;
   logic [1:0][7:0]  pending_lost;
   logic [1:0][8:0]  pending_sum;
+  logic [1:0][7:0]  pending_kept;
+  logic [1:0][4:0]  arriving_lost;
+  logic [1:0]       offered_queue;
+  logic [1:0][7:0]  offered_lost;
+  logic [1:0][7:0]  remaining_lost;
   logic [1:0][3:0]  partition_lost;
   logic [1:0]       queue_drop;
 
@@ -92,23 +100,29 @@ module tbu_column #(
     );
   end
 
-  // Alternate between the partitions when both wait. A full skid, seen as
-  // miss_ready low, also means a second request behind the first.
-  assign select_top = (&miss_head_valid) ? ~last_top : miss_head_valid[1];
+  // Pick the partition from a register. The hub takes the request from its
+  // registered copy of this offer, so the choice holds while a request is
+  // offered and moves only after a pop or while nothing is offered.
+  assign miss_push = miss_valid & miss_ready;
+  assign selected_valid = select_top ? miss_head_valid[1] : miss_head_valid[0];
+  assign selected_push = select_top ? miss_push[1] : miss_push[0];
+  assign other_waiting = select_top ? (miss_head_valid[0] | miss_push[0]) : (miss_head_valid[1] | miss_push[1]);
   assign miss_pop[0] = walk_pop & ~select_top;
   assign miss_pop[1] = walk_pop & select_top;
 
+  // Alternate after a pop when the other partition waits
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      last_top <= 1'b0;
-    end else if (walk_pop) begin
-      last_top <= select_top;
+      select_top <= 1'b0;
+    end else if (walk_pop || !(selected_valid || selected_push)) begin
+      select_top <= select_top ^ other_waiting;
     end
   end
 
-  // Add the port number to the walk request
+  // Add the port number to the walk request. A full skid, seen as
+  // miss_ready low, also means a second request behind the first.
   assign walk_port = select_top ? 3'(2 * COLUMN + 1) : 3'(2 * COLUMN);
-  assign walk_valid = |miss_head_valid;
+  assign walk_valid = selected_valid;
   assign walk_more = (&miss_head_valid) | ~miss_ready[0] | ~miss_ready[1];
   assign selected_miss = select_top ? miss_head[1] : miss_head[0];
   assign walk_data = {selected_miss[49:42], walk_port, selected_miss[41:0]};
@@ -156,20 +170,41 @@ module tbu_column #(
     // Count the partition's losses and this node's drops until a record leaves
     assign partition_lost[p] = fault_in_valid[p] ? fault_in_data[p][72:69] : 4'd0;
     assign queue_drop[p] = queue_push[p] & ~queue_space[p];
-    assign pending_sum[p] = {1'b0, record_pop[p] ? 8'd0 : pending_lost[p]} + 9'(partition_lost[p]) + 9'(queue_drop[p]);
+    assign arriving_lost[p] = 5'(partition_lost[p]) + 5'(queue_drop[p]);
+    assign pending_sum[p] = {1'b0, pending_lost[p]} + 9'(arriving_lost[p]);
+    assign pending_kept[p] = pending_sum[p][8] ? 8'hff : pending_sum[p][7:0];
 
+    // Mirror the offer as the hub registers it. The hub logs its copy,
+    // which is one cycle old, so a pop removes the record and the count of
+    // that copy and keeps whatever arrived since.
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        offered_queue[p] <= 1'b0;
+        offered_lost[p] <= '0;
+      end else begin
+        offered_queue[p] <= queue_valid[p];
+        offered_lost[p] <= pending_lost[p];
+      end
+    end
+
+    // At most one cycle of losses lies between the copy and the pop, so the
+    // remainder stays far below saturation.
+    assign remaining_lost[p] = pending_lost[p] - offered_lost[p] + 8'(arriving_lost[p]);
+
+    // record_pop comes from a hub register across the die, so it only
+    // selects between two counts that are ready early in the cycle.
     always_ff @(posedge clk) begin
       if (!port_rst_n) begin
         pending_lost[p] <= '0;
-      end else if (pending_sum[p][8]) begin
-        pending_lost[p] <= 8'hff;
+      end else if (record_pop[p]) begin
+        pending_lost[p] <= remaining_lost[p];
       end else begin
-        pending_lost[p] <= pending_sum[p][7:0];
+        pending_lost[p] <= pending_kept[p];
       end
     end
 
     // Offer the oldest record, or a count-only record when the queue is empty
-    assign queue_pop[p] = record_pop[p] & queue_valid[p];
+    assign queue_pop[p] = record_pop[p] & offered_queue[p];
     assign record_valid[p] = queue_valid[p] | (pending_lost[p] != 8'd0);
     assign record_data[p] = {pending_lost[p], 3'(2 * COLUMN + p), queue_valid[p] ? queue_head[p] : 69'd0};
   end

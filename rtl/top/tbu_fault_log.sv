@@ -18,7 +18,10 @@ module tbu_fault_log (
   output logic [3:0]      count
 );
 
+  logic [7:0]       offer_valid;
+  logic [7:0][79:0] offer;
   logic [7:0]       grant;
+  logic [7:0]       granted;
   logic [7:0]       eligible;
   logic [7:0]       choice;
   logic [2:0]       last_source;
@@ -37,8 +40,31 @@ module tbu_fault_log (
   logic [7:0][71:0] entry;
   logic [71:0]      head;
 
-  // Grant in rotation; a source granted last cycle waits one cycle for its pop
-  assign eligible = record_valid & ~grant;
+  // Register the column offers as they arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+    end else begin
+      offer_valid <= record_valid;
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_offer
+    tbu_hold_register #(
+      .WIDTH (80)
+    ) u_offer (
+      .clk         (clk),
+      .scan_enable (scan_enable),
+      .enable      (record_valid[s]),
+      .d           (record_data[s]),
+      .q           (offer[s])
+    );
+  end
+
+  // Grant in rotation. A column pops in the cycle of its grant, and the
+  // registered offer shows the pop two cycles later, so a source granted in
+  // either of the last two cycles is not eligible.
+  assign eligible = offer_valid & ~grant & ~granted;
 
   always_comb begin
     choice = '0;
@@ -54,9 +80,11 @@ module tbu_fault_log (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
+      granted <= '0;
       last_source <= '0;
     end else begin
       grant <= choice;
+      granted <= grant;
       for (int s = 0; s < 8; s++) begin
         if (choice[s]) begin
           last_source <= 3'(s);
@@ -67,12 +95,12 @@ module tbu_fault_log (
 
   assign record_pop = grant;
 
-  // Take the granted record
+  // Take the granted record from the registered offer
   always_comb begin
     selected = '0;
     for (int s = 0; s < 8; s++) begin
       if (grant[s]) begin
-        selected = selected | record_data[s];
+        selected = selected | offer[s];
       end
     end
   end

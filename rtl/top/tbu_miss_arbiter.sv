@@ -21,22 +21,51 @@ module tbu_miss_arbiter (
   output logic [63:0]     walk_req_data
 );
 
-  logic [3:0]  column_grant;
-  logic        ack_grant;
-  logic [3:0]  column_eligible;
-  logic        ack_eligible;
-  logic [3:0]  column_choice;
-  logic [1:0]  last_column;
-  logic [1:0]  queued;
-  logic        queue_space;
-  logic        room;
-  logic        push;
-  logic [52:0] granted_walk;
-  logic [63:0] push_data;
+  logic [3:0]       offer_valid;
+  logic [3:0]       offer_more;
+  logic [3:0][52:0] offer;
+  logic [3:0]       column_grant;
+  logic [3:0]       column_granted;
+  logic             ack_grant;
+  logic [3:0]       column_eligible;
+  logic             ack_eligible;
+  logic [3:0]       column_choice;
+  logic [1:0]       last_column;
+  logic [1:0]       queued;
+  logic             queue_space;
+  logic             room;
+  logic             push;
+  logic [52:0]      granted_walk;
+  logic [63:0]      push_data;
 
-  // A grant is registered and its data taken one cycle later, so a source
-  // granted last cycle is eligible again only if it holds a second request.
-  assign column_eligible = (column_grant & column_more) | (~column_grant & column_valid);
+  // Register the column offers as they arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      offer_more <= '0;
+    end else begin
+      offer_valid <= column_valid;
+      offer_more <= column_more;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_offer
+    tbu_hold_register #(
+      .WIDTH (53)
+    ) u_offer (
+      .clk         (clk),
+      .scan_enable (scan_enable),
+      .enable      (column_valid[c]),
+      .d           (column_data[c]),
+      .q           (offer[c])
+    );
+  end
+
+  // A column pops in the cycle of its grant, and the registered offer shows
+  // the pop two cycles later. A column granted last cycle is not eligible,
+  // and one granted the cycle before only if it held a second request.
+  // column_more is also high in reset, so it counts only with column_valid.
+  assign column_eligible = offer_valid & ~column_grant & (~column_granted | offer_more);
   assign ack_eligible = ack_valid & ~ack_grant;
 
   // Reserve a queue place for the grant in flight
@@ -59,11 +88,13 @@ module tbu_miss_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_grant <= '0;
+      column_granted <= '0;
       ack_grant <= 1'b0;
       last_column <= '0;
     end else begin
       ack_grant <= room & ack_eligible;
       column_grant <= (room & ~ack_eligible) ? column_choice : 4'd0;
+      column_granted <= column_grant;
       if (room && !ack_eligible && column_choice != '0) begin
         for (int c = 0; c < 4; c++) begin
           if (column_choice[c]) begin
@@ -74,12 +105,12 @@ module tbu_miss_arbiter (
     end
   end
 
-  // Take the granted request
+  // Take the granted request from the registered offer
   always_comb begin
     granted_walk = '0;
     for (int c = 0; c < 4; c++) begin
       if (column_grant[c]) begin
-        granted_walk = granted_walk | column_data[c];
+        granted_walk = granted_walk | offer[c];
       end
     end
   end
