@@ -100,20 +100,21 @@ First review
        100 ps at SS and the hub's walker registers fail the clock check.
      - serious
      - Every top register on ``clk`` is balanced to the partitions' register latency.
-     - Partly run. On the routed partition's views the top's clock tree puts the column
-       nodes within 43 ps of the partitions' registers and the hub 41 ps early (583.0 against
-       624.2 ps at SS), and hold after repair is +10.4 ps on placement parasitics. Flat
-       timing and the top's clock and slack checks wait for a routed top, whose global route
-       did not converge (runs/khamsin_tbu_route.rst).
+     - Run on the third-pass database (runs/khamsin_tbu_signoff.rst). The balance puts every
+       group of top registers within 16 ps of the partitions' registers after repair (hub
+       668.5 against 653.4 ps at SS). Flat timing reads -600.1 ps setup and -113.4 ps hold at
+       SS, -78.5 ps hold at FF; the top's slack check reads -65.5 ps hold at FF, and its
+       clocks check fails on port skew (the clk reset synchronizer 490 ps early), so the
+       finding stays open.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.
      - serious
      - Both rails strapped on M8 and M9 at a pitch of 10 um over the whole block.
-     - Partly run. The partition's own drop is 0.43% at 48.4 mW (limit 0.6%) after its M5
-       and M6 straps were made denser (runs/tbu_port_grid.rst). The top grid is built and
-       both nets pass the connectivity check; the top's IR check with the bump sources and
-       the flat IR script wait for a routed top.
+     - Run. With the bumps as sources, the top's ir check reads 1.80% on VDD and 1.77% on
+       VSS at 393.6 mW, within the 2.0% share, after the M8 and M9 straps went to 2.0 um a
+       pair every 6.25 um (1.6 um every 10 um read 2.69% and 3.59%). The flat IR script
+       passes every partition and rail, 2.51% at most at 1.15 times the virus power.
    * - 10
      - A 500 x 250 um outline lets a partition grow only to 116 x 119 um, 7% above the cell
        estimate, before MISS_DEPTH or timing-driven growth.
@@ -127,7 +128,8 @@ First review
        with a WNS of -6.8 ps. The partition does not fit 116 x 119 um, so the top is
        550 x 300 um. With the columns on a 0.432 um grid every channel is 11.88 um, and the
        targets script passes the outline ratio (1.83:1), the bump grid, the channels and the
-       pin order on the top's clock-tree database.
+       pin order on both final databases (third pass). The top is 550 x 300 um
+       (165,000 um2), the partition 121.608 x 121.500 um (14,775 um2).
    * - 11
      - Forty-second benches, mutants at two levels and the partition flow would take about
        twice the 20 minutes of a CI run.
@@ -199,6 +201,81 @@ Second review
      - After a ring reset the node answers ``busy`` to ``clk`` commands until the ``clk``
        side reports that it is idle, so the result of A is discarded there.
      - ``khamsin_tbu_tb +test=ring_reset``.
+
+Third review
+------------
+
+The third review took the changed plan and interface specification alone, after the hub
+came to register every column offer and moved to the north band, and worked cases through
+the offer and grant timing, the floorplan and the upper grid. Findings 1 to 3 describe what
+the review could not see in the plan's words; the RTL already held a place for a grant in
+flight, moved a column's choice only to a waiting partition, and decided a record's place at
+its write, and the plan now says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 24 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The output queue holds two of three walks with ``walk_req_ready`` low. The arbiter
+       grants column 1 in cycle 10 and, still seeing two entries, column 2 in cycle 11;
+       column 2's walk finds no place but is popped, and its owner never gets a fill.
+     - serious
+     - A grant in flight holds a place: while one is written, the arbiter grants again only
+       with at most one entry queued, and a walk and an acknowledgment are never written in
+       one cycle (the plan, "Top units").
+     - ``khamsin_tbu_tb +test=walks`` and ``+test=random``, which fail when a port still
+       has requests unanswered at the end of a run.
+   * - 2
+     - The log is full. A column offers a count-only record, the log grants it, and record
+       R arrives behind it before the write, so the grant takes R.
+     - minor
+     - The log decides on the place when it writes: R is dropped and counts, with the lost
+       count, into the overflow count.
+     - ``khamsin_tbu_tb +test=faults`` (exact overflow count with a full log, and one
+       record from each port into an empty log).
+   * - 3
+     - A column holds two requests of partition 0 and none of partition 1. After the pop the
+       choice moves to partition 1, and the regrant two cycles later finds no offer.
+     - minor
+     - After a pop the choice moves only to a partition with a request; the claim of one
+       walk a cycle now needs three columns, or two that each hold a second request.
+     - ``khamsin_tbu_tb +test=walks``.
+   * - 4
+     - Done and BIST pulses travel up to 490 um to the hub against the 470 ps budget of
+       the partition's outputs.
+     - minor
+     - None needed: the column node registers every completion next to the partition's
+       pins, within the 60 um that the budget assumes, and the column-to-hub path runs
+       register to register.
+     - The top's slack check at SS.
+   * - 5
+     - The plan removes the rows of the vertical channels but puts the ring node in the
+       middle one.
+     - minor
+     - The plan now says that the middle vertical channel keeps its rows south of the middle
+       channel, for the clock trunk and the ring node.
+     - The targets script and the top's placement check.
+   * - 6
+     - The plan does not say which tree clocks the message FIFOs of columns 0 and 3 in the
+       band.
+     - minor
+     - Their column node's tree, across the top-row partition; the balance takes each column
+       node's mean over all its registers.
+     - The top's clocks check and ``top_cts: final`` lines (runs/khamsin_tbu_third_pass.rst).
+   * - 7
+     - The specification gives no order between ports for the shared fault log and
+       ``walk_req``.
+     - minor
+     - Order within a port is kept and order between ports is free (the interface
+       specification, "Ordering rules").
+     - ``khamsin_tbu_tb +test=faults``, whose model checks each port's records in order;
+       no run checks the order of one port's walk requests.
 
 Protocol model findings
 -----------------------

@@ -615,6 +615,12 @@ BIST against traffic
   takes effect. A clean March test leaves every row of the five macros at zero, so the
   tables must be written again before use.
 
+Walk requests and fault records between ports
+  A port's walk requests leave on ``walk_req`` in the order the port sent them, and its fault
+  records enter the fault log in order. Between ports the order on ``walk_req`` and in the
+  log is free: the top takes turns over the columns, and each column over its two
+  partitions.
+
 Request flow control
   ``req_ready`` falls whenever a request taken now could meet a full miss queue, so a miss
   never finds the queue full. The queue keeps back one entry for each lookup that can be

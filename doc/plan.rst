@@ -455,7 +455,17 @@ pop shows in the hub's register. A column can be granted again two cycles after 
 it held a second request, and three cycles after it otherwise. A fault source waits three
 cycles from grant to grant. The offer registers add one cycle to the walk request path and one
 to the fault record path at the top. The walker can still take one walk request a cycle when
-several columns have requests.
+three columns have requests, or two that each hold a second one. After a pop the column moves
+its choice only to a partition that has a request, so an offer marked as having a second
+request is valid in the cycle after the pop.
+
+A grant in flight holds a place in the miss arbiter's output queue: while a grant or an
+acknowledgment is being written, the arbiter grants again only if the queue holds at most one
+entry, and a walk and an acknowledgment are never written in the same cycle. The fault log
+decides on a record's place when it writes the record that the grant took, not when it
+grants. A count-only offer that is granted while a record arrives behind it therefore takes
+that record, and a full log drops it and adds it, with the lost count, to the overflow
+count.
 
 The miss arbiter sends invalidation acknowledgments first, then walk requests in round robin
 over the columns, through a three-entry output queue. The fill distribution takes
@@ -771,12 +781,18 @@ pins they serve. The top routes on M1 to M7 and uses only M7 over a partition, s
 top routing runs in the channels and in the bands north and south of the partitions. The
 first layout put the hub at the die centre, where the middle channel meets the middle
 vertical channel, and global routing overflowed in the middle channel (the record of the
-top's global-route congestion gives the figures). The built top therefore puts the hub
-(miss arbiter, fill distribution, update sequencer, fault log, BIST control, command bridge)
-in the band under the walker pins, and each column node's two message FIFOs in the band above
-its own column; the columns reach both straight up on M7 over their top-row partitions. The
-vertical channels have no rows between the bands, so that no repeater stands where a net has
-no way east or west.
+top's global-route congestion gives the figures). The built top therefore puts the hub (miss
+arbiter, fill distribution, update sequencer, fault log, BIST control, command bridge) in a
+region 180 um wide in the band under the walker pins, and the columns reach it on M7 over the
+top-row partitions. The message FIFOs of columns 0 and 3 stand in the band above their top-row
+partitions, and their ``dn`` outputs drop over those partitions on M7. Under the hub M7 has no
+room for that, so columns 1 and 2 keep their message FIFOs in the middle channel and take only
+the 94-bit message bus down from the band. Synthesis keeps every column node and every hub
+unit as a module until the netlist is flattened, so that each cell carries its unit's name and
+the placement script can give it its region. The vertical channels have no rows between the
+bands, so that no repeater stands where a net has no way east or west; only the middle
+vertical channel keeps its rows south of the middle channel, for the clock trunk and the ring
+node.
 
 The north edge carries every wide interface, in this order from the west: p0, p1, p2, p3,
 walker, p4, p5, p6, p7. Each port's 132 ``req`` and ``rsp`` pins sit on M7 within 28 nm of
@@ -797,13 +813,17 @@ Clock tree
 the column centres, about 74.6, 208.2, 341.8 and 475.4 um from the west edge. Along the tree
 every tap is one and a half column pitches from the root, 133.6 + 66.8 = 200.4 um of wire. A
 tap feeds the ``clk`` pins of its two partitions, which face each other across the channel,
-and its column node.
+and its column node. In columns 0 and 3 the column node's tree also reaches the message FIFOs in
+the band, over the top-row partition, where no buffer can stand; the balance below takes
+each column node's mean over all its registers, those in the band included.
 
 The port budgets count from the mean clock arrival at the top's registers. Every top register
 on ``clk``, the hub's included, is therefore balanced to the latency of the partitions'
 registers, which is the tap latency plus the insertion delay in the partition's Liberty view.
-The hub's clock buffer stands in the band under the walker pins, fed from the root, and
-gets the delay that makes up the difference.
+The hub's clock buffer stands in the band under the walker pins, fed from the root. Delay
+buffers ahead of the hub's and each column's clock buffer make up the difference; the flow
+puts them in and takes them out in rounds until each group's mean lies within half a buffer
+of its target.
 
 Inside the partition the macro clock pins hang one or two levels above the register leaves,
 about 60 ps early. This covers the macros' 50 ps input hold and gives the SRAM read path
@@ -818,9 +838,11 @@ Power
 Bumps lie at (25 + 50i, 25 + 50j) um from the top's origin, with VDD at (25, 25) um and the
 rails alternating as a checkerboard. The 550 x 300 um die has 11 x 6 sites, 33 for each rail.
 
-M8 and M9 carry only power. Both rails are strapped on them over the whole block, 1.6 um wide
-at a pitch of 10 um, M9 vertical and M8 horizontal, and the M9 straps are the block's supply
-pins. M7 carries vertical straps 0.544 um wide at a pitch of 10.8 um, which leaves most M7
+M8 and M9 carry only power. Both rails are strapped on them over the whole block at the
+layers' widest, 2.0 um, a VDD and a VSS strap every 6.25 um, M9 vertical and M8 horizontal,
+and the M9 straps are the block's supply pins. The 50 um bump pitch holds eight such pairs, so
+every 16 um pad covers two or three straps of its own rail. Sign-off feeds each pad's straps
+at three points each (``make bump-sources`` writes them from the built grid). M7 carries vertical straps 0.544 um wide at a pitch of 10.8 um, which leaves most M7
 tracks to signals, with cuts down to the partitions' M6 power pins.
 
 The limit is a static drop of 3% per rail at 1.15 times the power-virus load. Static drop is

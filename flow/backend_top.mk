@@ -60,3 +60,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
 	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	tail -1 $(TOP_DIR)/logs/gds.log
+
+# Bump feed points for sign-off's IR analysis, from the built grid. The
+# output is committed; rerun this when the top grid changes.
+.PHONY: bump-sources
+bump-sources: $(TOP_DIR)/2_pdn.odb
+	cd $(FLOW_ROOT) && BUMP_DB=$(TOP_DIR)/2_pdn.odb BUMP_OUT=signoff/khamsin_tbu.power.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl

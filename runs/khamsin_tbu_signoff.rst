@@ -107,3 +107,70 @@ Partition, again
 ``signoff run signoff/tbu_port.toml -j 5 --record`` on the unchanged partition read
 ``SIGNOFF OPEN tbu_port (not signed off): 26 passed; open: slack, electrical``, with setup
 -9.3 ps at SS and hold +12.2 ps at FF as before.
+
+Third-pass database
+-------------------
+
+The third pass (record "khamsin_tbu third pass", RTL of commit c71c5b1) routed with 1,646
+violations. ``signoff run signoff/khamsin_tbu.toml -j 12 --record`` took 35 minutes (drc
+2,099 s) and wrote its figures to ``runs/signoff.csv``. The verdict was FAIL only because the
+structure, crossings and ir rows of signoff/pending named misses that were gone; those rows
+are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the third-pass database
+   * - lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, macros,
+       grid, power, corners, parasitics, sdc, constrained, exceptions, goals
+     - pass (coverage 99.5% lines, 97.8% branches; mutants 29 of 30, 20 of 20; 393.6 mW)
+   * - structure, crossings
+     - pass on their own with the new ``[[allow]]`` and ``[[crossing]]`` entries
+   * - ir
+     - pass on its own: VDD 1.80% (12.6 mV), VSS 1.77%, against the top's 2.0% share
+   * - routing
+     - 1,640 router violations; 4 of 34 items pass
+   * - drc
+     - 36,572 markers beyond a stock block's. 36,369 are V6 spacing (``V6.S.1-2-3``) in the
+       grid's via stacks from the M2 rails to the M7 straps, whose connection gives no cut
+       pitch (the partitions' M6-to-M7 connection has one); the rest lie at the routing
+       violations
+   * - lvs
+     - 103 shorts in the GDS trace
+   * - slack
+     - setup -490.1 ps at SS, ``scan_in[5]`` to ``u_port1/scan_in[1]`` (715 of 15,186
+       endpoints, -50.7 ns in all); output setup -84.4 ps (``u_port3/rsp_data[34]``); hold
+       -65.5 ps at FF (``u_port7/fault_data[72]`` into column 3, 321 endpoints) and -55.1 ps
+       at SS; removal -11.6 ps on the ring reset synchronizer in shift mode
+   * - clocks
+     - port skew 490 ps at SS (``u_clk_reset_sync`` at 222 ps against a mean of 712 ps);
+       clock slew 429 ps at TT on column 0's message FIFOs, whose clock crosses the top-row
+       partition with no buffer
+   * - electrical
+     - 903 pins over the 0.32 ns slew limit at SS (1.348 ns worst); capacitance clean
+   * - levels
+     - the partition's run reads OPEN, and levels needs PASS
+
+Project checks on the third-pass netlists
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - func SS setup -600.1 ps, hold -113.4 ps; func FF setup -377.9 ps, hold -78.5 ps;
+       shift SS hold -76.1 ps, shift FF hold -47.8 ps; no driver with a load unannotated
+   * - flat IR
+     - passes every partition and rail: at 1.15 times the virus power at most 2.51% (VSS
+       at ``u_port4``) against 3.0%, the partition's own drop included
+   * - scan shift, top (delayed flop models)
+     - all 36 chains shift as traced, 45,433 flops
+   * - four-state, partition and top
+     - no control output unknown after reset
+   * - BIST, partition and top
+     - all 40 macros pass, fail flags all zero
+   * - targets
+     - all 41 checks pass on both final databases (top SLVT share 7.9%, partition 9.8%)

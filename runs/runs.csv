@@ -46,3 +46,16 @@ khamsin_tbu_cts_second_pass,clock tree,-0.2812,-37.0985,0.0121,,,
 khamsin_tbu_grt_second_pass,global route (8 iterations; allow congestion),,,,30993,,
 khamsin_tbu_route_second_pass,detailed route (7 passes; 8268 s),,,,,23127,
 khamsin_tbu_final_second_pass,final (on the routed database with violations),-0.6122,-232.8949,-0.2231,,23127,
+khamsin_tbu_place_hub_units_kept,placement (hub units kept whole in synthesis),-0.5571,,,,,
+khamsin_tbu_place_column_regions,placement (column cells in their own regions only),-0.1731,-1.5977,,,,
+khamsin_tbu_cts_column_regions,clock tree (message FIFOs on trees of their own),-0.3620,-14.6069,-0.0037,,,
+khamsin_tbu_grt_column_regions,global route (8 iterations; allow congestion),-0.6982,,-0.1450,2876,,
+khamsin_tbu_grt_wide_hub,global route (hub 277 um wide; new M8 and M9 grid),-0.7672,,-0.2092,3137,,
+khamsin_tbu_place_rtl_offers,placement (hub registers every column offer),-0.0038,-0.0038,,,,
+khamsin_tbu_grt_messages_in_channel,global route (every message FIFO in the middle channel),-0.4093,-27.6087,-0.0077,4965,,
+khamsin_tbu_grt_message_branches,global route (a message bus buffer for each column),-0.4216,,-0.0197,7076,,
+khamsin_tbu_place_third_pass,placement,-0.0073,-0.0073,,,,
+khamsin_tbu_cts_third_pass,clock tree,-0.2716,-5.3964,0.0136,,,
+khamsin_tbu_grt_third_pass,global route (8 iterations; allow congestion),-0.3928,-18.4838,-0.0258,1379,,
+khamsin_tbu_route_third_pass,detailed route (13 passes; 8227 s),,,,,1646,
+khamsin_tbu_final_third_pass,final (signoff run; on the routed database with violations),-0.4901,-50.68,-0.0655,,1640,

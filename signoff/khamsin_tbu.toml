@@ -1,5 +1,5 @@
 # khamsin_tbu sign-off configuration
-include = "signoff/khamsin_tbu.limits.toml"
+include = ["signoff/khamsin_tbu.limits.toml", "signoff/khamsin_tbu.power.toml"]
 design = "designs/khamsin_tbu.json"
 patience = 4
 
@@ -35,90 +35,6 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL declares the ports and ties scan_out low"
-
-# Bumps at (25 + 50i, 25 + 50j) um, VDD at (25, 25) and the rails alternating
-# as a checkerboard. Each bump feeds the M9 straps of its rail that run
-# under its 16 um pad, at three points along each strap.
-[power]
-sources.VDD = [
-  ["M9", 18.040, 19.0], ["M9", 18.040, 25.0], ["M9", 18.040, 31.0], ["M9", 28.040, 19.0],
-  ["M9", 28.040, 25.0], ["M9", 28.040, 31.0], ["M9", 18.040, 119.0], ["M9", 18.040, 125.0],
-  ["M9", 18.040, 131.0], ["M9", 28.040, 119.0], ["M9", 28.040, 125.0], ["M9", 28.040, 131.0],
-  ["M9", 18.040, 219.0], ["M9", 18.040, 225.0], ["M9", 18.040, 231.0], ["M9", 28.040, 219.0],
-  ["M9", 28.040, 225.0], ["M9", 28.040, 231.0], ["M9", 68.040, 69.0], ["M9", 68.040, 75.0],
-  ["M9", 68.040, 81.0], ["M9", 78.040, 69.0], ["M9", 78.040, 75.0], ["M9", 78.040, 81.0],
-  ["M9", 68.040, 169.0], ["M9", 68.040, 175.0], ["M9", 68.040, 181.0], ["M9", 78.040, 169.0],
-  ["M9", 78.040, 175.0], ["M9", 78.040, 181.0], ["M9", 68.040, 269.0], ["M9", 68.040, 275.0],
-  ["M9", 68.040, 281.0], ["M9", 78.040, 269.0], ["M9", 78.040, 275.0], ["M9", 78.040, 281.0],
-  ["M9", 118.040, 19.0], ["M9", 118.040, 25.0], ["M9", 118.040, 31.0], ["M9", 128.040, 19.0],
-  ["M9", 128.040, 25.0], ["M9", 128.040, 31.0], ["M9", 118.040, 119.0], ["M9", 118.040, 125.0],
-  ["M9", 118.040, 131.0], ["M9", 128.040, 119.0], ["M9", 128.040, 125.0], ["M9", 128.040, 131.0],
-  ["M9", 118.040, 219.0], ["M9", 118.040, 225.0], ["M9", 118.040, 231.0], ["M9", 128.040, 219.0],
-  ["M9", 128.040, 225.0], ["M9", 128.040, 231.0], ["M9", 168.040, 69.0], ["M9", 168.040, 75.0],
-  ["M9", 168.040, 81.0], ["M9", 178.040, 69.0], ["M9", 178.040, 75.0], ["M9", 178.040, 81.0],
-  ["M9", 168.040, 169.0], ["M9", 168.040, 175.0], ["M9", 168.040, 181.0], ["M9", 178.040, 169.0],
-  ["M9", 178.040, 175.0], ["M9", 178.040, 181.0], ["M9", 168.040, 269.0], ["M9", 168.040, 275.0],
-  ["M9", 168.040, 281.0], ["M9", 178.040, 269.0], ["M9", 178.040, 275.0], ["M9", 178.040, 281.0],
-  ["M9", 218.040, 19.0], ["M9", 218.040, 25.0], ["M9", 218.040, 31.0], ["M9", 228.040, 19.0],
-  ["M9", 228.040, 25.0], ["M9", 228.040, 31.0], ["M9", 218.040, 119.0], ["M9", 218.040, 125.0],
-  ["M9", 218.040, 131.0], ["M9", 228.040, 119.0], ["M9", 228.040, 125.0], ["M9", 228.040, 131.0],
-  ["M9", 218.040, 219.0], ["M9", 218.040, 225.0], ["M9", 218.040, 231.0], ["M9", 228.040, 219.0],
-  ["M9", 228.040, 225.0], ["M9", 228.040, 231.0], ["M9", 268.040, 69.0], ["M9", 268.040, 75.0],
-  ["M9", 268.040, 81.0], ["M9", 278.040, 69.0], ["M9", 278.040, 75.0], ["M9", 278.040, 81.0],
-  ["M9", 268.040, 169.0], ["M9", 268.040, 175.0], ["M9", 268.040, 181.0], ["M9", 278.040, 169.0],
-  ["M9", 278.040, 175.0], ["M9", 278.040, 181.0], ["M9", 268.040, 269.0], ["M9", 268.040, 275.0],
-  ["M9", 268.040, 281.0], ["M9", 278.040, 269.0], ["M9", 278.040, 275.0], ["M9", 278.040, 281.0],
-  ["M9", 318.040, 19.0], ["M9", 318.040, 25.0], ["M9", 318.040, 31.0], ["M9", 328.040, 19.0],
-  ["M9", 328.040, 25.0], ["M9", 328.040, 31.0], ["M9", 318.040, 119.0], ["M9", 318.040, 125.0],
-  ["M9", 318.040, 131.0], ["M9", 328.040, 119.0], ["M9", 328.040, 125.0], ["M9", 328.040, 131.0],
-  ["M9", 318.040, 219.0], ["M9", 318.040, 225.0], ["M9", 318.040, 231.0], ["M9", 328.040, 219.0],
-  ["M9", 328.040, 225.0], ["M9", 328.040, 231.0], ["M9", 368.040, 69.0], ["M9", 368.040, 75.0],
-  ["M9", 368.040, 81.0], ["M9", 378.040, 69.0], ["M9", 378.040, 75.0], ["M9", 378.040, 81.0],
-  ["M9", 368.040, 169.0], ["M9", 368.040, 175.0], ["M9", 368.040, 181.0], ["M9", 378.040, 169.0],
-  ["M9", 378.040, 175.0], ["M9", 378.040, 181.0], ["M9", 368.040, 269.0], ["M9", 368.040, 275.0],
-  ["M9", 368.040, 281.0], ["M9", 378.040, 269.0], ["M9", 378.040, 275.0], ["M9", 378.040, 281.0],
-  ["M9", 418.040, 19.0], ["M9", 418.040, 25.0], ["M9", 418.040, 31.0], ["M9", 428.040, 19.0],
-  ["M9", 428.040, 25.0], ["M9", 428.040, 31.0], ["M9", 418.040, 119.0], ["M9", 418.040, 125.0],
-  ["M9", 418.040, 131.0], ["M9", 428.040, 119.0], ["M9", 428.040, 125.0], ["M9", 428.040, 131.0],
-  ["M9", 418.040, 219.0], ["M9", 418.040, 225.0], ["M9", 418.040, 231.0], ["M9", 428.040, 219.0],
-  ["M9", 428.040, 225.0], ["M9", 428.040, 231.0], ["M9", 468.040, 69.0], ["M9", 468.040, 75.0],
-  ["M9", 468.040, 81.0], ["M9", 478.040, 69.0], ["M9", 478.040, 75.0], ["M9", 478.040, 81.0],
-  ["M9", 468.040, 169.0], ["M9", 468.040, 175.0], ["M9", 468.040, 181.0], ["M9", 478.040, 169.0],
-  ["M9", 478.040, 175.0], ["M9", 478.040, 181.0], ["M9", 468.040, 269.0], ["M9", 468.040, 275.0],
-  ["M9", 468.040, 281.0], ["M9", 478.040, 269.0], ["M9", 478.040, 275.0], ["M9", 478.040, 281.0],
-  ["M9", 518.040, 19.0], ["M9", 518.040, 25.0], ["M9", 518.040, 31.0], ["M9", 528.040, 19.0],
-  ["M9", 528.040, 25.0], ["M9", 528.040, 31.0], ["M9", 518.040, 119.0], ["M9", 518.040, 125.0],
-  ["M9", 518.040, 131.0], ["M9", 528.040, 119.0], ["M9", 528.040, 125.0], ["M9", 528.040, 131.0],
-  ["M9", 518.040, 219.0], ["M9", 518.040, 225.0], ["M9", 518.040, 231.0], ["M9", 528.040, 219.0],
-  ["M9", 528.040, 225.0], ["M9", 528.040, 231.0],
-]
-sources.VSS = [
-  ["M9", 23.040, 69.0], ["M9", 23.040, 75.0], ["M9", 23.040, 81.0], ["M9", 23.040, 169.0],
-  ["M9", 23.040, 175.0], ["M9", 23.040, 181.0], ["M9", 23.040, 269.0], ["M9", 23.040, 275.0],
-  ["M9", 23.040, 281.0], ["M9", 73.040, 19.0], ["M9", 73.040, 25.0], ["M9", 73.040, 31.0],
-  ["M9", 73.040, 119.0], ["M9", 73.040, 125.0], ["M9", 73.040, 131.0], ["M9", 73.040, 219.0],
-  ["M9", 73.040, 225.0], ["M9", 73.040, 231.0], ["M9", 123.040, 69.0], ["M9", 123.040, 75.0],
-  ["M9", 123.040, 81.0], ["M9", 123.040, 169.0], ["M9", 123.040, 175.0], ["M9", 123.040, 181.0],
-  ["M9", 123.040, 269.0], ["M9", 123.040, 275.0], ["M9", 123.040, 281.0], ["M9", 173.040, 19.0],
-  ["M9", 173.040, 25.0], ["M9", 173.040, 31.0], ["M9", 173.040, 119.0], ["M9", 173.040, 125.0],
-  ["M9", 173.040, 131.0], ["M9", 173.040, 219.0], ["M9", 173.040, 225.0], ["M9", 173.040, 231.0],
-  ["M9", 223.040, 69.0], ["M9", 223.040, 75.0], ["M9", 223.040, 81.0], ["M9", 223.040, 169.0],
-  ["M9", 223.040, 175.0], ["M9", 223.040, 181.0], ["M9", 223.040, 269.0], ["M9", 223.040, 275.0],
-  ["M9", 223.040, 281.0], ["M9", 273.040, 19.0], ["M9", 273.040, 25.0], ["M9", 273.040, 31.0],
-  ["M9", 273.040, 119.0], ["M9", 273.040, 125.0], ["M9", 273.040, 131.0], ["M9", 273.040, 219.0],
-  ["M9", 273.040, 225.0], ["M9", 273.040, 231.0], ["M9", 323.040, 69.0], ["M9", 323.040, 75.0],
-  ["M9", 323.040, 81.0], ["M9", 323.040, 169.0], ["M9", 323.040, 175.0], ["M9", 323.040, 181.0],
-  ["M9", 323.040, 269.0], ["M9", 323.040, 275.0], ["M9", 323.040, 281.0], ["M9", 373.040, 19.0],
-  ["M9", 373.040, 25.0], ["M9", 373.040, 31.0], ["M9", 373.040, 119.0], ["M9", 373.040, 125.0],
-  ["M9", 373.040, 131.0], ["M9", 373.040, 219.0], ["M9", 373.040, 225.0], ["M9", 373.040, 231.0],
-  ["M9", 423.040, 69.0], ["M9", 423.040, 75.0], ["M9", 423.040, 81.0], ["M9", 423.040, 169.0],
-  ["M9", 423.040, 175.0], ["M9", 423.040, 181.0], ["M9", 423.040, 269.0], ["M9", 423.040, 275.0],
-  ["M9", 423.040, 281.0], ["M9", 473.040, 19.0], ["M9", 473.040, 25.0], ["M9", 473.040, 31.0],
-  ["M9", 473.040, 119.0], ["M9", 473.040, 125.0], ["M9", 473.040, 131.0], ["M9", 473.040, 219.0],
-  ["M9", 473.040, 225.0], ["M9", 473.040, 231.0], ["M9", 523.040, 69.0], ["M9", 523.040, 75.0],
-  ["M9", 523.040, 81.0], ["M9", 523.040, 169.0], ["M9", 523.040, 175.0], ["M9", 523.040, 181.0],
-  ["M9", 523.040, 269.0], ["M9", 523.040, 275.0], ["M9", 523.040, 281.0],
-]
 
 # Reserved bits of the walker port (interface specification, "Walker port")
 [[allow]]

@@ -37,7 +37,9 @@ export SYNTH_HIERARCHICAL ?= 0
 # columns' FIFO read multiplexers, so every FIFO entry of every column ran
 # to the hub along the 11.88 um middle channel, and global routing of the
 # top overflowed there.
-export SYNTH_KEEP_MODULES = $(foreach c,0 1 2 3,tbu_column$$khamsin_tbu.u_column$(c))
+export SYNTH_KEEP_MODULES = $(foreach c,0 1 2 3,tbu_column$$khamsin_tbu.u_column$(c)) \
+  $(foreach unit,miss_arbiter fill_distribution update_sequencer fault_log bist_control command_bridge ring_node,\
+  tbu_$(unit)$$khamsin_tbu.u_$(unit))
 
 # Route the top on M1 to M7; M8 and M9 carry power
 export MAX_ROUTING_LAYER = M7

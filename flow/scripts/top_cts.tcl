@@ -80,7 +80,7 @@ dict for {group iterms} $sinks {
   }
 }
 
-# Place a clock buffer by its centre and give it an output net of its own name
+# Place a clock buffer by its centre and give it an output net named after it
 proc clock_buffer {name master x y input} {
   global block db dbu
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -89,7 +89,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -138,7 +138,10 @@ foreach iterm [dict get $sinks hub] {
 
 # Build the trees below the column, hub and ring roots and below every
 # clock gate; the trunk and the H-tree above them stay as placed
-set tree_nets {clk_column0 clk_column1 clk_column2 clk_column3 clk_hub ring_clk}
+set tree_nets {ring_clk}
+foreach group {column0 column1 column2 column3 hub} {
+  lappend tree_nets clk_${group}_net
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -198,7 +201,7 @@ proc latencies {} {
   return $means
 }
 
-# Put buffers in series ahead of a clock buffer
+# Put buffers in series ahead of a clock buffer, or take the nearest out
 set delay_count 0
 proc delay_ahead {name count} {
   global block db delay_count
@@ -210,66 +213,102 @@ proc delay_ahead {name count} {
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $input
-    set input [odb::dbNet_create $block clk_delay$delay_count]
+    set input [odb::dbNet_create $block clk_delay${delay_count}_net]
     $input setSigType CLOCK
     [$delay findITerm Y] connect $input
   }
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $input
 }
+proc delay_remove {name count} {
+  global block
+  set inst [$block findInst $name]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clk_delay* [$driver getName]]} { return $i }
+    set input [[$driver findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    [$inst findITerm A] connect $input
+  }
+  return $count
+}
 
 # Balance each column node to its partitions and the hub to all eight.
-# One buffer is tried first to learn the step, most of the rest go in at
-# once, and the last few one at a time.
+# The first buffer gives the step; each round then takes 70% of the
+# remaining estimate, in or out, and measures again, since the first buffer
+# of a chain reads less than the next (the hub once read 10.9 ps, took 16
+# and came out 68.5 ps late).
+set balance_groups {column0 column1 column2 column3 hub}
+proc target_of {group} {
+  if {$group eq "hub"} { return partitions }
+  return partitions[string index $group end]
+}
 proc report_balance {stage} {
+  global balance_groups
   set means [latencies]
-  foreach group {column0 column1 column2 column3 hub} {
-    set target [dict get $means [expr {$group eq "hub" ? "partitions" : "partitions[string index $group end]"}]]
+  foreach group $balance_groups {
     puts [format "top_cts: %s %s %.1f ps against partition registers %.1f ps" $stage $group \
-      [expr {1e12 * [dict get $means $group]}] [expr {1e12 * $target}]]
+      [expr {1e12 * [dict get $means $group]}] [expr {1e12 * [dict get $means [target_of $group]]}]]
   }
   return $means
 }
 proc lateness {group} {
   set means [latencies]
-  set target [dict get $means [expr {$group eq "hub" ? "partitions" : "partitions[string index $group end]"}]]
-  return [expr {$target - [dict get $means $group]}]
+  return [expr {[dict get $means [target_of $group]] - [dict get $means $group]}]
 }
 report_balance before
-foreach group {column0 column1 column2 column3 hub} {
+foreach group $balance_groups {
   set late [lateness $group]
+  if {abs($late) < 5e-12} continue
+
+  # A late column node waits for its partitions instead; a late hub
+  # shares them with every column and stays as it is
+  if {$late < 0 && ![string match column* $group]} {
+    puts [format "top_cts: %s %.1f ps late, left as built" $group [expr {-1e12 * $late}]]
+    continue
+  }
   set lead_buffer [expr {$late > 0 ? "clk_$group" : "clk_partitions[string index $group end]"}]
-  if {abs($late) < 5e-12 || ($group eq "hub" && $late < 0)} continue
-  delay_ahead $lead_buffer 1
-  estimate_parasitics -placement
   set sign [expr {$late > 0 ? 1 : -1}]
+  delay_ahead $lead_buffer 1
+  set count 1
+  estimate_parasitics -placement
   set left [expr {$sign * [lateness $group]}]
   set step [expr {abs($late) - $left}]
-  set count 1
+
   # A step the measure cannot see (the hub's tree once read 0.0 ps a buffer
-  # and took 11,922 of them): count with the slow corner's 18.5 ps of a
-  # BUFx2 a stage instead, and at most 20 buffers
+  # and took 11,922 of them): use the slow corner's 18.5 ps of a BUFx2
   if {$step < 2e-12} {
-    set bulk [expr {min(19, int(round($left / 18.5e-12)))}]
-    puts [format "top_cts: %s step measured %.1f ps; %d more buffers at 18.5 ps each" $group [expr {1e12 * $step}] $bulk]
-    if {$bulk > 0} { delay_ahead $lead_buffer $bulk }
-    incr count $bulk
-    estimate_parasitics -placement
-    set left [expr {$sign * [lateness $group]}]
-    set step 0
+    puts [format "top_cts: %s step measured %.1f ps, taken as 18.5 ps" $group [expr {1e12 * $step}]]
+    set step 18.5e-12
   }
-  if {$step > 0 && $left / $step > 3} {
-    set bulk [expr {int($left / $step) - 2}]
-    delay_ahead $lead_buffer $bulk
-    incr count $bulk
+  for {set round 0} {$round < 10 && abs($left) > $step / 2} {incr round} {
+    set change [expr {max(1, int(0.7 * abs($left) / $step))}]
+    if {$left > 0} {
+      set change [expr {min($change, 400 - $count)}]
+      if {$change <= 0} break
+      delay_ahead $lead_buffer $change
+      incr count $change
+    } else {
+      set change [delay_remove $lead_buffer [expr {min($change, $count)}]]
+      if {$change == 0} break
+      incr count -$change
+    }
     estimate_parasitics -placement
+    set previous $left
     set left [expr {$sign * [lateness $group]}]
-  }
-  while {$step > 0 && $left > $step / 2 && $count < 400} {
-    delay_ahead $lead_buffer 1
-    incr count
-    estimate_parasitics -placement
-    set left [expr {$sign * [lateness $group]}]
+    if {abs($previous - $left) < 1e-12} {
+      puts "top_cts: $group does not move with its delay buffers, left at $count"
+      break
+    }
+    if {abs($previous - $left) > 2e-12 * $change} {
+      set step [expr {abs($previous - $left) / $change}]
+    }
   }
   puts [format "top_cts: %d delay buffers ahead of %s, %.1f ps each, %.1f ps left" $count $lead_buffer \
     [expr {1e12 * $step}] [expr {1e12 * $left}]]

@@ -145,23 +145,24 @@ proc make_region {name boxes expressions} {
 # The band above the top-row partitions, under the north pins
 lassign [box_um [[dict get $partitions 3] getBBox]] - - - north_y0
 set north_y0 [expr {$north_y0 + $halo}]
-set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
 
-# Put each column node's two message FIFOs in the band above its column.
-# Their input is the fill distribution's message bus, which then runs along
-# the band from the hub, and their outputs drop to the partitions' dn pins
-# on M7 over the top-row partition. In the middle channel the 94-bit bus
-# and both FIFOs' read paths took more horizontal tracks than the channel
-# has (see the record of the top's global-route congestion).
+# Put the message FIFOs of the outer columns in the band above their
+# top-row partitions. Their dn outputs (98 wires a partition) then drop
+# over that partition on M7, which has room there; over columns 1 and 2,
+# under the hub, the same drops overflowed global routing vertically (about
+# 2,400 of 3,137 gcells), so columns 1 and 2 keep their message FIFOs in
+# the middle channel and take the 94-bit message bus down instead. With all
+# four in the channel, the bus ran along the channel to every column and
+# the channel overflowed horizontally (4,965 gcells).
 set message_y1 [expr {$north_y0 + 8.0}]
-for {set column 0} {$column < 4} {incr column} {
+foreach column {0 3} {
   lassign [lindex $columns $column] x0 x1
   make_region column${column}_messages [list [list [expr {$x0 + $halo}] $north_y0 [expr {$x1 - $halo}] $message_y1]] \
     [list "^u_column$column\\.g_message\\\[\\d\\\]\\."]
 }
 
-# Put each column node's other registers in the middle channel next to the
-# pins that they serve. The partition's miss, fault and done pins lie in the
+# Put each column node's registers in the middle channel next to the pins
+# that they serve. The partition's miss, fault, dn and done pins lie in the
 # east part of its port edge, so those of the bottom partition (R0, port 2c)
 # come out in the column's east half and those of the top partition (R180,
 # port 2c+1) in its west half. Each half takes the whole height of the
@@ -175,35 +176,44 @@ for {set column 0} {$column < 4} {incr column} {
     [list "^u_column$column\\.(g_\\w+\\\[1\\\]|\\w+_pulse\\\[1\\\]|fault_in_valid\\\[1\\\]|bist_fail_held\\\[\[5-9\]\\\])"]
 }
 
-# Put the hub in the band under the walker pins, above the message FIFOs.
-# With the hub at the die centre, every column's walk requests and fault
-# records ran east-west along the 11.88 um middle channel into the middle
-# vertical channel, and global routing overflowed there. From the band,
-# each column reaches the hub straight up on M7 over its top-row partition.
-make_region hub [list [list [expr {$spine_middle - 90.0}] [expr {$message_y1 + 0.5}] [expr {$spine_middle + 90.0}] [expr {$die_height - 1.0}]]] \
+# Put the hub in the band under the walker pins, 180 um wide at the
+# middle. With the hub at the die centre, every column's walk requests and
+# fault records ran east-west along the 11.88 um middle channel into the
+# middle vertical channel, and global routing overflowed there. From the
+# band, the columns reach the hub on M7 over the top-row partitions.
+# Spread from the vertical channel west of column 1 to the one east of
+# column 2, it did not lower the overflow over those partitions (3,137
+# against 2,876 gcells).
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2}]
+set hub_x0 [expr {$spine_middle - 90.0}]
+set hub_x1 [expr {$spine_middle + 90.0}]
+make_region hub [list [list $hub_x0 $north_y0 $hub_x1 [expr {$die_height - 1.0}]]] \
   {^(u_miss_arbiter|u_fill_distribution|u_update_sequencer|u_fault_log|u_bist_control|u_command_bridge|hub_reset_n)}
 
 # Put the ring node in the middle vertical channel near the south entry
 make_region ring [list [list $spine_x0 1.0 $spine_x1 60.0]] {^(u_ring_node|u_ring_reset_sync)\.}
 
-# The placer keeps other cells out of a region, so logic that synthesis left
-# without a module name was pushed out of the full channel into the channel
-# crossings. Give each such cell the group of the registers and cells it
-# connects to most, over two steps of fan-in and fan-out; nets of more than
-# 16 pins do not count. Left free, the hub's logic went round its region
-# and the fault log's read path missed setup by 675 ps at placement.
+# The placer keeps other cells out of a region, so the column nodes' logic
+# was pushed out of the full channel into the channel crossings. Give each
+# such cell the group of the registers and cells it connects to most, over
+# two steps of fan-in and fan-out; nets of more than 16 pins do not count.
+# A column node's cell joins only its own column's groups: let into the
+# hub's, the adder of a column's loss count crossed between the band and
+# the middle channel five times and missed setup by 557 ps at placement.
 foreach step {1 2} {
   set joined [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
     if {[[$inst getMaster] getType] ne "CORE"} continue
+    set allowed {^(?!ring$)}
+    if {[regexp {^u_column(\d)\.} [$inst getName] -> column]} { set allowed "^column${column}_" }
     set votes [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
       foreach other [$net getITerms] {
         set group [[$other getInst] getGroup]
-        if {$group ne "NULL" && [$group getName] ne "ring"} { dict incr votes $group }
+        if {$group ne "NULL" && [regexp $allowed [$group getName]]} { dict incr votes $group }
       }
     }
     if {[dict size $votes]} {

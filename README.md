@@ -8,8 +8,9 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 ![Routed partition](doc/pictures/tbu_port_final.png)
 
-The design is not signed off. The figures below come from runs on commit 9ac3346, the top's
-routing figures from runs on commit 05bf183 (detailed routing capped by commit ea00bd5); the run named gives each.
+The design is not signed off. The partition's figures below come from runs on commit 9ac3346,
+the top's from the third pass on the flow of the commit that records it (RTL of commit
+c71c5b1); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,14 +25,19 @@ routing figures from runs on commit 05bf183 (detailed routing capped by commit e
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top timing, IR, DRC, LVS | SIGNOFF PASS | not run; routed with 23,127 routing violations, -612 ps setup at SS (flow report) | runs/khamsin_tbu_congestion.rst |
+| Top setup, SS | slack at least 0 | -490.1 ps (open) | signoff khamsin_tbu |
+| Top hold, FF | slack at least 0 | -65.5 ps (open) | signoff khamsin_tbu |
+| Top IR drop | 2.0% | 1.80% VDD, 1.77% VSS at 393.6 mW | signoff khamsin_tbu |
+| Flat IR, both levels | 3% at 1.15 x virus | 2.51% worst | `make flat-ir` |
+| Top routing, DRC, LVS | clean | 1,640 router violations, 36,572 DRC markers, 103 shorts (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
-| Coverage, top | 90% lines and branches | 99.2% lines, 97.5% branches | signoff coverage |
+| Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 20/20 | signoff mutants |
 
-The whole sign-off run of the partition (`make signoff-port`) passes 26 checks and fails
-two, which stand in signoff/pending. Its figures are in runs/signoff.csv.
+The whole sign-off run of the partition (`make signoff-port`) passes 26 checks and leaves two
+open; the top's passes 19 and leaves seven open (runs/khamsin_tbu_signoff.rst). Every open
+item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
 
@@ -49,6 +55,7 @@ synthesis with early sign-off, and the BIST unit test, side by side. `.ci/run` c
 | `make backend-port` | partition scan, clock tree, route, fill, GDS and one timing view a corner |
 | `make signoff-port` | the whole sign-off run of the partition |
 | `make gds-top` | the top on the partition's views, to its GDS |
+| `make bump-sources` | the bump feed points for the top's IR analysis, from its grid (signoff/khamsin_tbu.power.toml) |
 | `make checks` | scan shift, four-state, BIST on netlists, flat timing, flat IR and targets |
 | `make signoff` | both levels from a clean state, both sign-off runs and every check |
 | `make pictures` | the layout pictures from the built databases |
@@ -64,31 +71,36 @@ Verilog, KLayout and rumur.
 
 ## State
 
+RTL freeze is declared at commit c71c5b1: the RTL of both levels under rtl/ has not changed
+since, and later fixes go in as ECOs. That commit made the hub register every column offer
+before arbitrating, which the top's clock-tree timing called for (runs/khamsin_tbu_third_pass.rst).
+
 Closed: interface specification, plan, integration notes and review table (doc/); reference
 model and both benches; Murphi models; RTL of both levels; constraints by level and mode;
-the partition to a routed database, GDS and views, with its whole sign-off run.
+the partition to a routed database, GDS and views, with its whole sign-off run (OPEN: setup
+and slew); both levels' project checks on final netlists.
 
-On the partition's final netlist, the scan shift through all four chains (4,820 flops), the
-four-state run after reset and the BIST of its five macros pass; the targets script passes
-on the partition and the top's clock-tree database.
-
-The top's global routing now ends in eight minutes with 30,993 overflowed gcells, where
-the first pass ran 56 minutes without ending: the router had given M7 no tracks over the partitions while M7 was
-its top layer, flat synthesis had merged the column nodes' FIFO read multiplexers into the
-hub, and the hub stood in the middle channel. The column nodes are kept whole through
-synthesis, and the hub and the columns' message FIFOs stand in the band above the top-row
-partitions (runs/khamsin_tbu_congestion.rst).
-
-The second pass reached a final database and GDS of the top (`make gds-top`), with 23,127
-detailed-routing violations left after seven passes, three quarters of them in the middle
-channel over columns 1 and 2; on it the flow's report reads -612 ps setup at SS and -223 ps
-hold at FF. These are not sign-off figures.
+The top's third pass reached a final database and GDS with 1,646 detailed-routing
+violations, against 23,127 in the second (runs/khamsin_tbu_third_pass.rst): synthesis keeps
+the hub units whole so their cells stay in the hub's region, a column's cells stay in its own
+regions, the message FIFOs of columns 1 and 2 moved back to the middle channel, and the clock
+balance takes delay buffers out as well as in. On its netlists the scan shift of all 36
+chains (45,433 flops), the four-state run, the BIST of all 40 macros, flat IR and the targets
+pass; flat timing fails (-600.1 ps setup, -113.4 ps hold at SS).
 
 ![Top after detailed routing](doc/pictures/khamsin_tbu_final.png)
 
-Open: the partition's setup (-9.3 ps) and slew misses; a clean route of the top and its
-whole sign-off run, and with them flat timing, flat IR and the top-level scan, four-state
-and BIST runs on a final netlist. The top's clock-tree database misses setup by 281.2 ps at
-the slow corner (column records and walk requests into the hub's arbiters), and its hub
-registers reach their clock 89 ps after the partitions' registers. RTL freeze is not
-declared.
+Open: the partition's setup (-9.3 ps) and slew misses; the top's routing violations, most
+in the band and over the top-row partitions of columns 1 and 2; the V6 spacing of the top
+grid's M2-to-M7 via stacks, which need a cut pitch; the scan input nets that reach the
+partitions with no repeater; the partitions' `rsp_data` outputs into the port buffers; hold
+on the partitions' fault outputs into column 3; the port skew of the clk reset synchronizer;
+the clock of the message FIFOs of columns 0 and 3, which crosses the top-row partition with
+no buffer.
+
+Known weaknesses of the verification: the top bench's reference model takes an invalidation
+as covering walks begun up to eight cycles after `walk_fill` took it, a bound of the bench and
+not of the specification, so a walk wrongly marked stale within that window would pass; no
+run checks the order of one port's walk requests; the shipped cell models race in
+zero-delay simulation, so the netlist simulations put 100 ps on every flop output
+(scripts/cell_models.tcl).
