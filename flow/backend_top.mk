@@ -9,12 +9,12 @@ define top_stage
 	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) $(TOP_STAGE_ENV) $(2) \
 	  /usr/bin/time -f '$(basename $(1)) %e s, %M kB' \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(STAGES)/$(1) \
-	  > $(TOP_DIR)/logs/$(basename $(1)).log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/$(basename $(1)).log; exit 1; }
-	tail -1 $(TOP_DIR)/logs/$(basename $(1)).log
+	  > $(TOP_DIR)/logs/$(basename $(1))$(3).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/$(basename $(1))$(3).log; exit 1; }
+	tail -1 $(TOP_DIR)/logs/$(basename $(1))$(3).log
 endef
 
-.PHONY: place-top cts-top grt-top route-top final-top gds-top signoff-top-layout
+.PHONY: place-top cts-top grt-top route-top eco-top final-top gds-top signoff-top-layout
 
 place-top: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(STAGES)/top_place.tcl
@@ -22,7 +22,8 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(STAGES)/top_place.tcl
 
 # Clock tree: trunk, H-tree, column and hub trees balanced to the partitions
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(STAGES)/top_cts.tcl $(STAGES)/top_corners.tcl
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(STAGES)/top_cts.tcl $(STAGES)/top_corners.tcl \
+  $(STAGES)/top_reset_removal.tcl $(STAGES)/top_clock_fix.tcl
 	$(call top_stage,top_cts.tcl)
 
 # Global route with slew repair, then detailed route
@@ -32,12 +33,21 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(STAGES)/top_route.tcl
 	$(call top_stage,top_route.tcl)
 
 route-top: $(TOP_DIR)/5_route.odb
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES)/top_dma_guides.tcl
 	$(call top_stage,top_droute.tcl)
+
+# Slew, setup and hold ECO on the extracted routed database, then the
+# edited nets and those in routing violations routed again. Extraction runs
+# in a session of its own.
+eco-top: $(TOP_DIR)/5_3_eco.odb
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
+  $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl
+	$(call top_stage,top_eco.tcl,ECO_EXTRACT=1,_extract)
+	$(call top_stage,top_eco.tcl)
 
 # Fill, netlist, parasitics and final timing
 final-top: $(TOP_DIR)/6_final.odb
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(STAGES)/top_final.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_3_eco.odb $(STAGES)/top_final.tcl
 	$(call top_stage,top_final.tcl)
 
 # GDS, streamed beside the DEF with the platform's layer map. The

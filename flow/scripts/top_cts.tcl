@@ -244,6 +244,13 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+# Upsize the clock drivers whose clock pins read over 55 ps at the slow
+# corner. The fourth pass's tree left 97.2 ps at TT on 18 BIST control
+# registers behind one clock gate, against sign-off's 60 ps.
+source [file dirname [info script]]/top_clock_fix.tcl
+fix_clock_slew 55.0
+estimate_parasitics -placement
+
 # Take the partition's own insertion delay from its slow view. A view written
 # before the partition's tree models an ideal clock inside it, and its
 # arcs then hold no latency: PARTITION_INSERTION_PS overrides the view.
@@ -409,10 +416,18 @@ foreach group $balance_groups {
   puts [format "top_cts: %d delay buffers ahead of %s, %.1f ps each, %.1f ps left" $count $lead_buffer \
     [expr {1e12 * $step}] [expr {1e12 * $left}]]
 }
+
+# Delay port registers that the tree clocks more than 20 ps ahead of the
+# mean. In the fourth pass the miss arbiter's walk request registers stood
+# 65 ps ahead at SS, against sign-off's 47 ps.
+fix_port_skew 20e-12 18.5e-12
 detailed_placement
 estimate_parasitics -placement
 report_balance after
 report_clock_skew
+fix_port_skew 20e-12 18.5e-12
+detailed_placement
+estimate_parasitics -placement
 write_db $results/4_1_tree.odb
 
 # Port budgets follow the built tree: read the constraints again
@@ -427,6 +442,8 @@ set_false_path -from [get_ports scan_enable]
 set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file dirname [info script]]/top_reset_removal.tcl
+report_checks -path_delay min -from [get_ports {rst_n ring_rst_n}] -format end
 report_worst_slack -max
 report_worst_slack -min
 
