@@ -23,7 +23,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(STAGES)/top_place.tcl
 # Clock tree: trunk, H-tree, column and hub trees balanced to the partitions
 cts-top: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(STAGES)/top_cts.tcl $(STAGES)/top_corners.tcl \
-  $(STAGES)/top_reset_removal.tcl $(STAGES)/top_clock_fix.tcl
+  $(STAGES)/top_reset_removal.tcl $(STAGES)/top_clock_fix.tcl $(PORT_DIR)/6_final.odb
 	$(call top_stage,top_cts.tcl)
 
 # Global route with slew repair, then detailed route

@@ -251,21 +251,27 @@ source [file dirname [info script]]/top_clock_fix.tcl
 fix_clock_slew 55.0
 estimate_parasitics -placement
 
-# Take the partition's own insertion delay from its slow view. A view written
-# before the partition's tree models an ideal clock inside it, and its
-# arcs then hold no latency: PARTITION_INSERTION_PS overrides the view.
+# Take the partition's mean register latency behind its clock pin at the
+# slow corner, from its final stage's report. The top's port budgets count
+# from the mean arrival at the top's registers and the partition's from the
+# mean at its own, so the two means are what the balance matches. The
+# view's max_clock_tree_path (357.7 ps) is the latest register's, about
+# 100 ps over the mean (257.0 ps): balanced to it, the top's registers came
+# out that much late against the partitions' registers, and the DMA inputs
+# into the partitions missed setup by up to 71.7 ps after the tree's repair.
+# PARTITION_INSERTION_PS overrides the report.
 if {[info exists ::env(PARTITION_INSERTION_PS)]} {
   set insertion [expr {$::env(PARTITION_INSERTION_PS) * 1e-12}]
 } else {
-  set stream [open $::env(PARTITION_VIEWS)/tbu_port_slow.lib]
+  set stream [open $::env(PARTITION_VIEWS)/reports/6_final.rpt]
   set text [read $stream]
   close $stream
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "no max_clock_tree_path in the partition's slow view"
+  if {![regexp {6_final slow: \d+ register clock pins, latency min [-0-9.]+ mean ([-0-9.]+) max} $text -> value]} {
+    error "no slow-corner register latency in the partition's final report"
   }
   set insertion [expr {$value * 1e-12}]
 }
-puts [format "top_cts: partition insertion delay %.1f ps" [expr {$insertion * 1e12}]]
+puts [format "top_cts: partition mean register latency %.1f ps" [expr {$insertion * 1e12}]]
 
 # Mean slow-corner latency of the registers of each group, and of the
 # partitions' registers behind each tap

@@ -95,6 +95,34 @@ if {[$block findInst {u_column0.port_rst_n$_DFF_P_}] ne "NULL"} {
   puts "top_place: reset register split into hub and four column registers"
 }
 
+# Take the synthesis buffers off the reset registers' nets, so that the
+# slew repair buffers each net by where its loads stand. Synthesis left a
+# chain of BUFx2 at the module boundaries, which placement spread between
+# the middle channel and the band: column 3's reset crossed its top-row
+# partition twice on the way to offered_lost[6] (-146.9 ps at global route
+# in the fifth pass's first try, -228.8 ps at sign-off in the fourth).
+set reset_buffers {}
+foreach name [list {hub_reset_n$_DFF_P_} {u_column0.port_rst_n$_DFF_P_} {u_column1.port_rst_n$_DFF_P_} \
+  {u_column2.port_rst_n$_DFF_P_} {u_column3.port_rst_n$_DFF_P_}] {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} { error "no reset register $name" }
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend reset_buffers [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+puts "top_place: [llength $reset_buffers] synthesis buffers taken off the reset registers' nets"
+
 # Swap every plain flop for the scan flop of its drive strength. The scan
 # flop has two more pins, so odb's swapMaster refuses it (ODB-0045): the flop
 # is rebuilt in place under its own name instead.
