@@ -819,7 +819,11 @@ each column node's mean over all its registers, those in the band included.
 
 The port budgets count from the mean clock arrival at the top's registers. Every top register
 on ``clk``, the hub's included, is therefore balanced to the latency of the partitions'
-registers, which is the tap latency plus the insertion delay in the partition's Liberty view.
+registers: the tap latency plus the mean latency of the partition's registers behind its
+``clk`` pin at the slow corner, which the partition's final stage reports. The Liberty view's
+insertion delay (``max_clock_tree_path``) is its latest register's, about 100 ps later than the
+mean, and is not used for the balance. The flow aims each group 30 ps ahead of that target,
+because extraction makes the top's trees slower than the placement estimate.
 The hub's clock buffer stands in the band under the walker pins, fed from the root. Delay
 buffers ahead of the hub's and each column's clock buffer make up the difference; the flow
 puts them in and takes them out in rounds until each group's mean lies within half a buffer

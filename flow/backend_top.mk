@@ -38,7 +38,10 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 
 # Slew, setup and hold ECO on the extracted routed database, then the
 # edited nets and those in routing violations routed again. Extraction runs
-# in a session of its own.
+# in a session of its own. Not yet in the chain to the final database: its
+# detailed route stops in the second pass on a pin with no access point
+# (DRT-1231), on nets that the ECO did not touch, twice in two runs (see the
+# top's fifth-pass record). The final stage reads the routed database.
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
   $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl
@@ -47,7 +50,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl 
 
 # Fill, netlist, parasitics and final timing
 final-top: $(TOP_DIR)/6_final.odb
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_3_eco.odb $(STAGES)/top_final.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(STAGES)/top_final.tcl
 	$(call top_stage,top_final.tcl)
 
 # GDS, streamed beside the DEF with the platform's layer map. The

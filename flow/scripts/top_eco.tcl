@@ -177,15 +177,59 @@ check_placement -verbose
 # Destroy the wires of every signal net on an edited or moved cell, and of
 # every net that the detailed router left in a violation
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
   if {!$moved && [lsearch -exact $edited $inst] < 0} continue
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
   }
 }
+
+# And of every net on a cell beside an edited or moved one, in its row or
+# the next. The first run of this stage stopped in the router's second pass
+# on a pin with no access point (DRT-1231), a register's D pin whose net was
+# untouched but whose neighbour was new.
+set bucket [expr {2 * [$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+set dx [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set dy [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $dx}]
+  set x1 [expr {[$box xMax] + $dx}]
+  set y0 [expr {[$box yMin] - $dy}]
+  set y1 [expr {[$box yMax] + $dy}]
+  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} continue
+      foreach other [dict get $buckets "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        dict set neighbours $other 1
+      }
+    }
+  }
+}
+set beside 0
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched $net]} continue
+    dict set touched $net 1
+    incr beside
+  }
+}
+puts "top_eco: [llength $changed] cells edited or moved, [dict size $neighbours] cells beside them, $beside nets of those to route again"
 set stream [open $results/reports/route_drc.rpt]
 set report [read $stream]
 close $stream
@@ -211,6 +255,32 @@ if {[llength $rerouted_dma]} {
   puts "top_eco: [guide_dma_straight $rerouted_dma] DMA bus nets guided straight down on M7 again"
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter 11 -verbose 1
+# Eight passes: the first route held 36 GB by its pass 11, and this
+# session keeps the timer and its parasitics beside the router
+# A pin with no access point (DRT-1231) stops the router: its net's wires
+# are then destroyed too and the route runs again, at most three times
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1} message]} break
+  if {$message ne "DRT-1231" || $attempt >= 3} { error "top_eco: detailed route failed: $message" }
+  flush stdout
+  set stream [open $results/logs/top_eco.log]
+  set pins [dict create]
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+    dict set pins $pin 1
+  }
+  close $stream
+  set cleared 0
+  foreach pin [dict keys $pins] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {!$cleared} { error "top_eco: DRT-1231 on no net that could be cleared" }
+  puts "top_eco: detailed route attempt $attempt stopped on a pin with no access point; $cleared nets cleared, routing again"
+}
 check_antennas
 write_db $results/5_3_eco.odb
