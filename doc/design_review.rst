@@ -104,8 +104,12 @@ First review
        group of top registers within 16 ps of the partitions' registers after repair (hub
        668.5 against 653.4 ps at SS). Flat timing reads -600.1 ps setup and -113.4 ps hold at
        SS, -78.5 ps hold at FF; the top's slack check reads -65.5 ps hold at FF, and its
-       clocks check fails on port skew (the clk reset synchronizer 490 ps early), so the
-       finding stays open.
+       clocks check fails on port skew (the clk reset synchronizer 490 ps early). The fifth
+       pass (runs/khamsin_tbu_fifth_pass.rst) balances to the partition's mean register
+       latency (257.0 ps, where the view's insertion delay of 357.7 ps is its latest
+       register's), which took the tree stage's setup from -71.7 to -0.7 ps; after
+       extraction its sign-off run still fails port skew at 125.1 ps (the hub's registers
+       late), so the finding stays open.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.

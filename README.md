@@ -9,8 +9,8 @@ distribution, the update sequencer, the fault log, BIST control and the register
 ![Routed partition](doc/pictures/tbu_port_final.png)
 
 The design is not signed off. The partition's sign-off figures below come from its whole run
-on the ECO database of commit 88f7451, the top's from its fourth pass on the flow of commit
-65fc8bf (RTL of commit c71c5b1); the run named gives each.
+on the ECO database of commit 88f7451 (rebuilt unchanged on commit 2fd3788), the top's from
+its fifth pass on the flow of commit 9c61396 (RTL of commit c71c5b1); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,18 +25,18 @@ on the ECO database of commit 88f7451, the top's from its fourth pass on the flo
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top setup, SS | slack at least 0 | -228.8 ps (open) | signoff khamsin_tbu |
-| Top hold, FF | slack at least 0 | -16.1 ps (open) | signoff khamsin_tbu |
-| Top IR drop | 2.0% | 1.80% VDD, 1.77% VSS at 393.6 mW | signoff khamsin_tbu |
+| Top setup, SS | slack at least 0 | -125.5 ps (open) | signoff khamsin_tbu |
+| Top hold, FF | slack at least 0 | -45.6 ps (open) | signoff khamsin_tbu |
+| Top IR drop | 2.0% | 1.68% VDD, 1.86% VSS at 392 mW | signoff khamsin_tbu |
 | Flat IR, both levels | 3% at 1.15 x virus | 2.51% worst | `make flat-ir` |
-| Top routing, LVS | clean | 74 router markers and 43 shorts, 7 LVS shorts (open) | signoff khamsin_tbu |
+| Top routing, LVS | clean | 64 router markers and 30 shorts, 5 LVS shorts (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 20/20 | signoff mutants |
 
 The whole sign-off run of the partition (`make signoff-port`) reads SIGNOFF PASS with 28
-checks; the top's fourth-pass run is recorded in runs/khamsin_tbu_fourth_pass.rst. Every open
+checks; the top's fifth-pass run is recorded in runs/khamsin_tbu_fifth_pass.rst. Every open
 item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
@@ -96,15 +96,23 @@ The top's fourth pass (runs/khamsin_tbu_fourth_pass.rst) is built on the partiti
 views: the DMA port buffers stand under their pins, every DMA bus net is guided straight down
 on M7 over the partitions, M3 and M5 are halved in the vertical channels for the global
 router, the grid's M2-to-M7 via stacks have a 78 nm cut pitch, and the band's column
-registers and the clk reset synchronizer have clock taps of their own in the balance. Its
-route ends after pass 11 with 56 violations, and its whole sign-off run reads setup
--228.8 ps, hold -16.1 ps at FF, 64.6 ps of port skew, 357 pins over the slew limit, 43
-routing shorts and 7 LVS shorts.
+registers and the clk reset synchronizer have clock taps of their own in the balance.
 
-Open at the top (signoff/pending): routing and LVS shorts, DRC, setup (column 3's reset
-fanout, DMA request inputs), hold into the fault log, removal of the reset synchronizer in
-shift, port skew, clock slew on the BIST control registers and pin slew. The project checks
-have not been run again on the fourth pass's netlists.
+The fifth pass (runs/khamsin_tbu_fifth_pass.rst) balances the top's clock tree to the
+partition's mean register latency (its view's insertion delay is the latest register's,
+100 ps later), takes the synthesis buffers off the reset nets before placement, times the
+reset synchronizers' removal in the tree's repair, and upsizes clock drivers and delays early
+port registers. Its whole sign-off run reads setup -125.5 ps (was -228.8), hold -45.6 ps at FF
+(was -16.1), removal met, 342 pins over the slew limit, 30 routing shorts and 5 LVS shorts,
+and the port skew grew to 125.1 ps (the hub's registers late after extraction). A
+routed-database ECO stage (`make eco-top`) met setup and hold before its route, but its
+detailed route stops on a pin with no access point (DRT-1231), so the final database has no
+ECO; the stage is outside the chain to GDS.
+
+Open at the top (signoff/pending): routing and LVS shorts, DRC, setup (fault-log pop to the
+columns' queue clock gates), hold into the fault log and column FIFOs, port skew of the hub,
+clock slew on the BIST control registers and pin slew. The project checks on the fifth pass's
+netlists are listed in its record.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
