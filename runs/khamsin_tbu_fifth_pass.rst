@@ -176,6 +176,9 @@ The whole sign-off run of the final database (``signoff run signoff/khamsin_tbu.
    * - router markers, shorts
      - 74 and 43 shorts
      - 64 and 30 shorts
+   * - DRC markers beyond a stock block's (330 windows)
+     - 5
+     - 7 (6 M6.AUX.3, 1 V6 spacing)
    * - LVS shorts
      - 7
      - 5
@@ -196,9 +199,9 @@ The whole sign-off run of the final database (``signoff run signoff/khamsin_tbu.
     fail slew/func/TT: 107.48 ps (at most 60), u_bist_control.taken[4]$_SDFF_PP0_/CLK; 10 of 6877 pins over
     fail shorts: 5 shorts: VDD to VSS to clknet_3_5_0_u_fault_log.g_offer[2].u_offer.gated_clk to message[77], ...
 
-Lock, placement, size, structure, design, equivalence, parasitics, grid, corners,
+The run reads SIGNOFF OPEN with 23 checks passed. Lock, placement, size, structure, design, equivalence, parasitics, grid, corners,
 crossings, RTL, macros, power, exceptions, constrained, SDC, bench, coverage, IR, gate-level
-simulation and mutants pass. Routing, LVS, slack, clocks and electrical stay open, with
+simulation and mutants pass. Routing, DRC, LVS, slack, clocks and electrical stay open, with
 their rows in signoff/pending.
 
 The balance met its aim at the tree stage and lost it after extraction: the hub's port
