@@ -225,6 +225,9 @@ levels):
   the top's final netlist now holds ``assign`` statements (the ten reserved
   ``walk_req_data`` bits share their tie nets), which the script's netlist reader does not
   handle. The script needs net aliases before it can prove the top's scan false paths again;
-* flat IR (``make flat-ir``): failed to run at first, since it read the top's sign-off report
-  before the run had written it;
-* flat timing (``make flat-timing``): did not finish before this record was written.
+* flat IR (``make flat-ir``): PASS every partition and rail, 2.51% at most at 1.15 times the
+  virus power against 3.0% (its first start failed to run, since it read the top's sign-off
+  report before the run had written it);
+* flat timing (``make flat-timing``): FAIL in the functional mode, setup -125.5 ps and hold
+  -41.1 ps at SS, hold -45.6 ps at FF, the same as the top's own slack check; the shift mode
+  passes at both corners (hold +36.5 ps at SS, +5.4 ps at FF).

@@ -111,8 +111,11 @@ ECO; the stage is outside the chain to GDS.
 
 Open at the top (signoff/pending): routing and LVS shorts, DRC, setup (fault-log pop to the
 columns' queue clock gates), hold into the fault log and column FIFOs, port skew of the hub,
-clock slew on the BIST control registers and pin slew. The project checks on the fifth pass's
-netlists are listed in its record.
+clock slew on the BIST control registers and pin slew. On the fifth pass's netlists the
+four-state runs, the BIST of all 40 macros, flat IR (2.51% at most) and the targets pass;
+flat timing fails in the functional mode as the top's slack check does; the scan-path proof
+cannot read the top's final netlist (it holds `assign` statements) and fails; the top's scan
+shift had not finished when the record was written.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
