@@ -99,7 +99,10 @@ test-scan-shift:
 
 # The small netlists pass. Then a scan input on a D pin, a shift enable from
 # rst_n and an inverted one in the partition, and a scan input on a
-# partition's test_mode at the top, each give their own failure.
+# partition's test_mode at the top, each give their own failure. At the top,
+# assigns that alias a scan input, a shift enable and a scan output still
+# pass, a shift enable tied by an assign fails, and an assign with logic in it
+# cannot be checked.
 test-scan-paths:
 	mkdir -p $(CHECK_TESTS)/scan_paths
 	cd $(CHECKS_ROOT) && $(SCAN_PATHS) tests/cases/scan_chains_port.v
@@ -121,7 +124,30 @@ test-scan-paths:
 	  > $(CHECK_TESTS)/scan_paths/top_faults.log 2>&1
 	grep "FAIL scan_in\[32\] reaches test_mode of u_port2 (tbu_port)" $(CHECK_TESTS)/scan_paths/top_faults.log
 	grep "FAIL khamsin_tbu: 1 fault," $(CHECK_TESTS)/scan_paths/top_faults.log
-	@echo "scan_paths passes the small netlists and fails on each stray scan path, as it must"
+	sed -e "/chain32_flop0 /s/\.SI(scan_in\[32\])/.SI(scan_in32)/" \
+	  -e "/chain33_flop0 /s/\.QN(scan_out\[33\])/.QN(c33)/" \
+	  -e "/chain35_flop0 /s/\.SE(scan_enable)/.SE(ring_enable)/" \
+	  -e "/wire c34_inverted;/a\  wire scan_in32;\n  wire c33;\n  wire ring_enable;" \
+	  -e "/^endmodule/i\  assign scan_in32 = scan_in[32];\n  assign scan_out[33] = c33;\n  assign ring_enable = scan_enable;" \
+	  $(CHECKS_ROOT)/tests/cases/scan_chains_top.v > $(CHECK_TESTS)/scan_paths/top_aliases.v
+	cd $(CHECKS_ROOT) && $(SCAN_PATHS) $(CHECK_TESTS)/scan_paths/top_aliases.v --black-box tests/cases/scan_chains_port.v \
+	  > $(CHECK_TESTS)/scan_paths/top_aliases.log 2>&1
+	grep "khamsin_tbu: .*, 3 assigned bits" $(CHECK_TESTS)/scan_paths/top_aliases.log
+	grep "PASS khamsin_tbu: 36 scan_in ports, 4 scan flops, 32 of 32 partition scan_in pins" \
+	  $(CHECK_TESTS)/scan_paths/top_aliases.log
+	sed "s/assign ring_enable = scan_enable;/assign ring_enable = 1'b0;/" $(CHECK_TESTS)/scan_paths/top_aliases.v \
+	  > $(CHECK_TESTS)/scan_paths/top_tied.v
+	cd $(CHECKS_ROOT) && ! $(SCAN_PATHS) $(CHECK_TESTS)/scan_paths/top_tied.v --black-box tests/cases/scan_chains_port.v \
+	  > $(CHECK_TESTS)/scan_paths/top_tied.log 2>&1
+	grep "FAIL scan_in\[35\]: SE of chain35_flop0 is tied to 1'b0" $(CHECK_TESTS)/scan_paths/top_tied.log
+	grep "FAIL khamsin_tbu: 1 fault," $(CHECK_TESTS)/scan_paths/top_tied.log
+	sed "s/assign scan_out\[33\] = c33;/assign scan_out[33] = c33 \& test_mode;/" $(CHECK_TESTS)/scan_paths/top_aliases.v \
+	  > $(CHECK_TESTS)/scan_paths/top_logic.v
+	cd $(CHECKS_ROOT) && ! $(SCAN_PATHS) $(CHECK_TESTS)/scan_paths/top_logic.v --black-box tests/cases/scan_chains_port.v \
+	  > $(CHECK_TESTS)/scan_paths/top_logic.log 2>&1
+	grep "FAIL cannot check: .*top_logic.v:[0-9]*: assign with '&' is not a plain net alias" \
+	  $(CHECK_TESTS)/scan_paths/top_logic.log
+	@echo "scan_paths passes the small netlists, with and without aliases, and fails on each stray scan path and on logic in an assign"
 
 # A response valid without reset stays unknown
 test-fourstate:

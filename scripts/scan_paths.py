@@ -355,6 +355,7 @@ VERILOG_TOKEN = re.compile(r"""
   | (?P<number>\d+)
   | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
   | (?P<symbol>[()\[\]{},;:.=\#])
+  | (?P<operator>[~!&|^+\-*/%<>?]+)
   )""", re.X | re.S)
 
 
@@ -401,6 +402,7 @@ class Module:
         self.ports = {}
         self.ranges = {}
         self.instances = []
+        self.aliases = []
 
 
 class Instance:
@@ -505,6 +507,25 @@ def read_verilog(path):
             take("symbol", ";")
             return
 
+    # Take an assign only as a plain alias of nets, bit by bit. Logic, a
+    # concatenation or a constant on the left cannot be traced, so it fails.
+    def parse_alias_side(module, constant_allowed):
+        kind = tokens[index][0]
+        if kind != "name" and not (constant_allowed and kind == "constant"):
+            fail("assign with '%s' is not a plain net alias" % peek_value())
+        return parse_expression(module)
+
+    def parse_assign(module):
+        left = parse_alias_side(module, False)
+        take("symbol", "=")
+        right = parse_alias_side(module, True)
+        if not at(";"):
+            fail("assign with '%s' is not a plain net alias" % peek_value())
+        if len(left) != len(right):
+            fail("assign joins %s to %d" % (plural(len(left), "bit"), len(right)))
+        take()
+        module.aliases += zip(left, right)
+
     def parse_instance(module, cell):
         if at("#"):
             fail("parameters on %s are not handled" % cell)
@@ -544,7 +565,9 @@ def read_verilog(path):
             keyword = take()
             if keyword in ("input", "output", "inout", "wire"):
                 parse_declaration(module, keyword)
-            elif keyword in ("assign", "reg", "tri", "supply0", "supply1", "wand", "wor", "parameter", "module"):
+            elif keyword == "assign":
+                parse_assign(module)
+            elif keyword in ("reg", "tri", "supply0", "supply1", "wand", "wor", "parameter", "module"):
                 fail("'%s' is not handled in a gate-level netlist" % keyword)
             else:
                 parse_instance(module, keyword)
@@ -577,16 +600,44 @@ class Design:
         self.black_boxes = black_boxes
         self.drivers = {}
         self.loads = {}
+
+        # Join both sides of each assign into one net
+        self.parents = {}
+        for left, right in module.aliases:
+            self.join(left, right)
+
         for name in module.port_order:
             for bit in self.port_bits(name):
+                net = self.net(bit)
+                if isinstance(net, str):
+                    continue
                 direction = module.ports[name]
                 entry = ("port", bit_name(*bit), direction)
                 if direction in ("input", "inout"):
-                    self.drivers.setdefault(bit, []).append(entry)
+                    self.drivers.setdefault(net, []).append(entry)
                 if direction in ("output", "inout"):
-                    self.loads.setdefault(bit, []).append(entry)
+                    self.loads.setdefault(net, []).append(entry)
         for instance in module.instances:
             self.connect(instance)
+
+    # A net tied by an assign resolves to its constant, as a tied pin does
+    def net(self, bit):
+        while bit in self.parents:
+            bit = self.parents[bit]
+        return bit
+
+    def join(self, left, right):
+        left, right = self.net(left), self.net(right)
+        if left == right:
+            return
+        if isinstance(left, str) and isinstance(right, str):
+            raise ReadError("assigns tie one net of %s to both %s and %s" % (self.module.name, left, right))
+
+        # Keep the constant at the root
+        if isinstance(left, str):
+            self.parents[right] = left
+        else:
+            self.parents[left] = right
 
     def port_bits(self, name):
         declared = self.module.ranges[name]
@@ -619,6 +670,7 @@ class Design:
             if len(names) != len(bits):
                 raise ReadError("%s pin %s is %s wide, connected to %d" % (instance.name, pin, plural(len(names), "bit"), len(bits)))
             for name, bit in zip(names, bits):
+                bit = self.net(bit)
                 entry = (instance, name, direction)
                 pins[name] = (bit, direction)
                 if isinstance(bit, str):
@@ -696,7 +748,10 @@ def walk_scan_input(design, port_bit):
     faults = []
     stages = {"buffer": 0, "inverter": 0}
     name = bit_name(*port_bit)
-    frontier = [port_bit]
+    start = design.net(port_bit)
+    if isinstance(start, str):
+        return flops, partition_pins, stages, ["%s is tied to %s" % (name, start)]
+    frontier = [start]
     seen = set()
     while frontier:
         net = frontier.pop()
@@ -811,9 +866,10 @@ def main():
             for box in read_verilog(path):
                 black_boxes[box.name] = box
         used = {instance.cell for instance in module.instances}
-        report("%s: %d instances of %d cells, %d black boxes" %
+        report("%s: %d instances of %d cells, %d black boxes, %s" %
                (module.name, len(module.instances), len(used),
-                sum(instance.cell in black_boxes for instance in module.instances)))
+                sum(instance.cell in black_boxes for instance in module.instances),
+                plural(len(module.aliases), "assigned bit")))
 
         # Read the cells in use from the Liberty
         wanted = used - set(black_boxes)
