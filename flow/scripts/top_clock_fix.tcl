@@ -66,7 +66,10 @@ proc register_latency {pin} {
 }
 
 # The top's registers on paths from or to the clk ports: those in the
-# fanout of an input or the fanin of an output, partitions aside
+# fanout of an input or the fanin of an output, partitions and clock gates
+# aside. A gate's enable from a port made its clock pin count as a port
+# register's, so in the fifth pass the gates of the walker queues were put
+# behind five delay buffers and their registers ended 125 ps late.
 proc port_registers {} {
   set found [dict create]
   set inputs [get_ports -quiet {p*_req_valid p*_req_data[*] p*_rsp_ready walk_req_ready walk_fill_valid walk_fill_data[*]}]
@@ -75,6 +78,7 @@ proc port_registers {} {
     if {[$pin is_top_level_port]} continue
     set inst [get_cells -of_objects $pin]
     if {[[sta::sta_to_db_inst $inst] getMaster] eq "NULL" || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    if {[string match ICG* [get_property $inst ref_name]]} continue
     set clock [get_pins -quiet -of_objects $inst -filter "lib_pin_name==CLK"]
     if {$clock ne ""} { dict set found $clock 1 }
   }
@@ -136,4 +140,76 @@ proc fix_port_skew {margin step} {
   }
   puts [format "clock_fix: %d port registers, mean %.1f ps, %d delayed, %d later than %.1f ps after the mean" \
     [llength $pins] [expr {1e12 * $mean}] $delayed $late [expr {1e12 * $margin}]]
+}
+
+# Split each leaf clock net whose registers (and the tree's dummy loads)
+# spread wider than a span (um)
+# in two at the widest gap along its longer side, the far group on a copy
+# of the driver fed from the same net. The fifth pass's BIST control leaf
+# ran 77 um between two groups and read 107 ps of clock slew at TT after
+# extraction, where the placement estimate had read 54 ps.
+proc split_clock_leaves {span} {
+  global block dbu
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        set loads {}
+        break
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || ![string match clkbuf* [$driver getName]]} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($width + $height) / double($dbu) <= $span} continue
+
+    # Cut at the widest gap along the longer side
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set cut 1
+    set gap -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    set near [lrange $sorted 0 $cut-1]
+    set far [lrange $sorted $cut end]
+
+    # Copy the driver onto the far group and centre each driver on its group
+    set input [[$driver findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    [$copy findITerm A] connect $input
+    set output [odb::dbNet_create $block [$net getName]_split]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach {inst group} [list $driver $near $copy $far] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+    puts [format "clock_fix: %s split, %d and %d loads, %.1f um wide" [$net getName] [llength $near] [llength $far] \
+      [expr {($width + $height) / double($dbu)}]]
+  }
+  puts "clock_fix: $split leaf clock nets wider than $span um split"
 }

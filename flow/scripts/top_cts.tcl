@@ -236,6 +236,10 @@ foreach net [$block getNets] {
 }
 puts "top_cts: $moved leaf buffers moved to their registers"
 
+# Split the leaf nets whose registers spread over 60 um
+source [file dirname [info script]]/top_clock_fix.tcl
+split_clock_leaves 60.0
+
 # Repair slew and capacitance before the balance is measured. Run after it,
 # this repair sped the partitions' pins up by 760 ps and left every top
 # register that far late.
@@ -247,7 +251,6 @@ estimate_parasitics -placement
 # Upsize the clock drivers whose clock pins read over 55 ps at the slow
 # corner. The fourth pass's tree left 97.2 ps at TT on 18 BIST control
 # registers behind one clock gate, against sign-off's 60 ps.
-source [file dirname [info script]]/top_clock_fix.tcl
 fix_clock_slew 55.0
 estimate_parasitics -placement
 

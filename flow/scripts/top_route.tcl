@@ -79,12 +79,14 @@ write_db $results/5_0_grt_unrepaired.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-# Setup and hold are left to the clock-tree stage's repair: on global-route
-# parasitics the slow corner read -774.9 ps over 1,848 endpoints and the
-# fast corner -290.7 ps over 2,578 (scan inputs of the message FIFOs in the
-# band first), and neither repair had ended after ten minutes. Slew and
-# capacitance are repaired here.
 repair_design
+
+# Repair setup, then hold, with margins for the detailed route. The fifth
+# pass read -99.1 and -37.8 ps here with no timing repair, and -125.5 and
+# -45.6 ps once extracted. Its worst path was a chain of BUFx2 at fanout
+# ten that the clock-tree stage's placement estimate had not seen.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 12 -max_buffer_percent 5
 detailed_placement -max_displacement {600 200}
 check_placement -verbose
 global_route -start_incremental
