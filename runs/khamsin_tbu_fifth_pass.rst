@@ -208,7 +208,11 @@ The balance met its aim at the tree stage and lost it after extraction: the hub'
 registers read 660.6 ps at SS against the top registers' mean of 535.5 ps, while the tree
 stage's estimate had the hub within 36 ps of every column node. In the third pass extraction
 made the top's trees about 50 ps slower than the estimate; here the hub ended 125 ps after
-the mean, and which part of its tree grew was not analysed. The hold misses are scan-data
+the mean. The cause was found after this record was first written: the port-skew fix counted
+a clock gate whose enable comes from a port as a port register, at the gate's own clock pin,
+which stands ahead of its gated tree. It put the gates of the walker request queue and the
+fill queue behind five BUFx2 each, 87 to 92 ps, and every register behind them (the queues'
+data, about 240 port registers) ended that much late. The hold misses are scan-data
 pins of column message FIFOs and of the fault log's offer registers, which the ECO's hold
 repair had mended before its route. The clock-slew miss is one hub leaf net that stays at
 106.6 ps at SS with a BUFx24 driver, so it needs splitting, not sizing.
@@ -217,14 +221,17 @@ Project checks on the fifth pass's final netlists (sign-off's layout netlists of
 levels):
 
 * scan shift (``make scan-shift-port``): PASS, 4 chains of the partition, 4,820 flops;
-  ``make scan-shift-top`` did not finish before this record was written;
+  ``make scan-shift-top`` finished after this record was first written: PASS, all 36 chains
+  of the top as traced, 45,433 flops, in 1,718 s of simulation;
 * four-state (``make fourstate``, ``make fourstate-final``): PASS, every run;
 * BIST of all 40 macros (``make bist-netlist``): PASS on both levels;
 * targets (``make targets``): all checks pass;
 * scan paths (``make scan-paths``): PASS on the partition; FAIL on the top, "cannot check":
   the top's final netlist now holds ``assign`` statements (the ten reserved
   ``walk_req_data`` bits share their tie nets), which the script's netlist reader does not
-  handle. The script needs net aliases before it can prove the top's scan false paths again;
+  handle. Once the reader took plain ``assign`` aliases (commit 3bb72e2), the same netlist
+  passed: 36 scan inputs, 32 of 32 partition scan_in pins, every shift enable from
+  ``scan_enable``;
 * flat IR (``make flat-ir``): PASS every partition and rail, 2.51% at most at 1.15 times the
   virus power against 3.0% (its first start failed to run, since it read the top's sign-off
   report before the run had written it);
