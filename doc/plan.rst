@@ -829,6 +829,13 @@ buffers ahead of the hub's and each column's clock buffer make up the difference
 puts them in and takes them out in rounds until each group's mean lies within half a buffer
 of its target.
 
+Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at
+every corner. Port registers more than 20 ps ahead of the mean are put behind a chain of
+BUFx2 on their leaf net, and the ECO after routing shortens a chain whose registers came out
+late. A clock gate with a port-driven enable is not a port register itself; the registers
+behind it are. A leaf net whose registers spread over 60 um is split between two drivers,
+because the placement estimate reads half the clock slew that such a net shows once routed.
+
 Inside the partition the macro clock pins hang one or two levels above the register leaves,
 about 60 ps early. This covers the macros' 50 ps input hold and gives the SRAM read path
 60 ps more. The flow takes the macro clock pins off the net before clock tree synthesis and
@@ -924,7 +931,10 @@ reasons for each setting.
 
 The project's own Tcl stages follow synthesis: floorplan and macro placement, power grid,
 timing-driven global placement with ``repair_design`` and ``repair_timing``, the scan flop
-rebuild and chain stitching, then clock tree, routing and the hand-off views.
+rebuild and chain stitching, then clock tree, routing and the hand-off views. At the top,
+global routing repairs setup and hold on its own parasitics, and an ECO on the extracted
+routed database repairs slew, setup and hold again before the block is routed a second time
+on the kept guides.
 
 Verification
 ------------

@@ -36,21 +36,19 @@ route-top: $(TOP_DIR)/5_route.odb
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES)/top_dma_guides.tcl
 	$(call top_stage,top_droute.tcl)
 
-# Slew, setup and hold ECO on the extracted routed database, then the
-# edited nets and those in routing violations routed again. Extraction runs
-# in a session of its own. Not yet in the chain to the final database: its
-# detailed route stops in the second pass on a pin with no access point
-# (DRT-1231), on nets that the ECO did not touch, twice in two runs (see the
-# top's fifth-pass record). The final stage reads the routed database.
+# Slew, setup and hold ECO on the extracted routed database, in three
+# sessions: extraction, the edits with their global routes, and a detailed
+# route of the whole block on the kept guides
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
-  $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl
+  $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_droute.tcl
 	$(call top_stage,top_eco.tcl,ECO_EXTRACT=1,_extract)
 	$(call top_stage,top_eco.tcl)
+	$(call top_stage,top_droute.tcl,ROUTE_STEP=eco,_eco)
 
 # Fill, netlist, parasitics and final timing
 final-top: $(TOP_DIR)/6_final.odb
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(STAGES)/top_final.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_3_eco.odb $(STAGES)/top_final.tcl
 	$(call top_stage,top_final.tcl)
 
 # GDS, streamed beside the DEF with the platform's layer map. The

@@ -105,6 +105,54 @@ proc upsize_slew_drivers {margin} {
   puts "top_eco: $resized slew drivers resized"
 }
 
+# Take delay buffers out of the chains ahead of port registers that are
+# more than a margin after the mean (top_clock_fix.tcl delays the early ones)
+proc shorten_late_chains {margin step} {
+  global block
+  set mean [dict get [dict get [lindex [::clock_arrival::measure clk] 2]] slow]
+  set late_groups [dict create]
+  set group_nets [dict create]
+  set late 0
+  foreach pin [port_registers] {
+    set latency [register_latency $pin]
+    if {$latency eq "" || $latency <= $mean + $margin} continue
+    incr late
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend late_groups [[$iterm getNet] getName] [list $iterm $latency]
+    dict set group_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set shortened 0
+  dict for {net_name members} $late_groups {
+    set lateness [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] - $mean}]
+    set count [expr {int(round($lateness / $step))}]
+    set net [dict get $group_nets $net_name]
+    set removed 0
+    while {$removed < $count} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match clk_port_delay* [$driver getName]]} break
+      set input [[$driver findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+      incr removed
+    }
+    if {!$removed} continue
+    incr shortened [llength $members]
+    puts [format "clock_fix: %d port registers on %s %.1f ps late, %d delay buffers taken out" [llength $members] \
+      $net_name [expr {1e12 * $lateness}] $removed]
+  }
+  puts [format "clock_fix: mean %.1f ps, %d port registers later than %.1f ps after it, %d of them brought forward" \
+    [expr {1e12 * $mean}] $late [expr {1e12 * $margin}] $shortened]
+}
+
 # Keep the DMA bus nets as they are routed, straight down on M7: a buffer
 # on one would leave it to the global router, which sent such nets down the
 # vertical channels on M3. Their drivers may still be resized.
@@ -125,6 +173,14 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source [file dirname [info script]]/top_clock_fix.tcl
 fix_clock_slew 55.0
+shorten_late_chains 20e-12 18.5e-12
+
+# Number new delay buffers after the tree stage's
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_port_delay(\d+)$} [$inst getName] -> index]} {
+    set clock_delay_count [expr {max($clock_delay_count, $index)}]
+  }
+}
 fix_port_skew 20e-12 18.5e-12
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 5
@@ -174,113 +230,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every signal net on an edited or moved cell, and of
-# every net that the detailed router left in a violation
-set touched [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
-  if {!$moved && [lsearch -exact $edited $inst] < 0} continue
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
+# Destroy the wires of every signal net and keep the global routes, so that
+# the detailed router routes the whole block again on the updated guides.
+# A router run on the kept wires with only the edited nets cleared stopped
+# twice in its second pass on a pin with no access point (DRT-1231), on
+# nets that the ECO had not touched.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
+puts "top_eco: wires of $cleared nets destroyed"
 
-# And of every net on a cell beside an edited or moved one, in its row or
-# the next. The first run of this stage stopped in the router's second pass
-# on a pin with no access point (DRT-1231), a register's D pin whose net was
-# untouched but whose neighbour was new.
-set bucket [expr {2 * [$block getDbUnitsPerMicron]}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-set dx [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
-set dy [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dx}]
-  set x1 [expr {[$box xMax] + $dx}]
-  set y0 [expr {[$box yMin] - $dy}]
-  set y1 [expr {[$box yMax] + $dy}]
-  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![dict exists $buckets "$bx,$by"]} continue
-      foreach other [dict get $buckets "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-        dict set neighbours $other 1
-      }
-    }
-  }
-}
-set beside 0
-foreach inst [dict keys $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched $net]} continue
-    dict set touched $net 1
-    incr beside
-  }
-}
-puts "top_eco: [llength $changed] cells edited or moved, [dict size $neighbours] cells beside them, $beside nets of those to route again"
-set stream [open $results/reports/route_drc.rpt]
-set report [read $stream]
-close $stream
-set violating 0
-foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $touched $net]} { incr violating }
-  dict set touched $net 1
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "top_eco: [dict size $touched] nets to route again, $violating of them only from routing violations"
-
-# Route the touched nets
+# Route the edited nets globally and hand the database to the detailed
+# route's own session (top_droute.tcl), away from the timer's memory
 global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/congestion_eco.rpt
-set rerouted_dma {}
-foreach net $dma_nets {
-  if {[dict exists $touched $net]} { lappend rerouted_dma $net }
-}
-if {[llength $rerouted_dma]} {
-  puts "top_eco: [guide_dma_straight $rerouted_dma] DMA bus nets guided straight down on M7 again"
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-# Eight passes: the first route held 36 GB by its pass 11, and this
-# session keeps the timer and its parasitics beside the router
-# A pin with no access point (DRT-1231) stops the router: its net's wires
-# are then destroyed too and the route runs again, at most three times
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1} message]} break
-  if {$message ne "DRT-1231" || $attempt >= 3} { error "top_eco: detailed route failed: $message" }
-  flush stdout
-  set stream [open $results/logs/top_eco.log]
-  set pins [dict create]
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
-    dict set pins $pin 1
-  }
-  close $stream
-  set cleared 0
-  foreach pin [dict keys $pins] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  if {!$cleared} { error "top_eco: DRT-1231 on no net that could be cleared" }
-  puts "top_eco: detailed route attempt $attempt stopped on a pin with no access point; $cleared nets cleared, routing again"
-}
-check_antennas
-write_db $results/5_3_eco.odb
+write_db $results/5_2_eco.odb
