@@ -38,7 +38,10 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 
 # Slew, setup and hold ECO on the extracted routed database, in three
 # sessions: extraction, the edits with their global routes, and a detailed
-# route of the whole block on the kept guides
+# route of the whole block on the kept guides. Not in the chain to the final
+# database: the incremental global route of the edits sent some edited nets
+# hundreds of microns round the congested channels (711 um of guides for a
+# 12 um net), and the routed ECO read -3.49 ns of setup (sixth-pass record).
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
   $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_droute.tcl
@@ -48,7 +51,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl 
 
 # Fill, netlist, parasitics and final timing
 final-top: $(TOP_DIR)/6_final.odb
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_3_eco.odb $(STAGES)/top_final.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(STAGES)/top_final.tcl
 	$(call top_stage,top_final.tcl)
 
 # GDS, streamed beside the DEF with the platform's layer map. The

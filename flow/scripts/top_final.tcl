@@ -1,7 +1,7 @@
 # Top fill, views and final timing
 
 source [file dirname [info script]]/top_corners.tcl
-read_db $results/5_3_eco.odb
+read_db $results/5_route.odb
 
 # Fill every row gap, each threshold flavour with its own fillers
 set fillers {}
