@@ -108,8 +108,11 @@ First review
        pass (runs/khamsin_tbu_fifth_pass.rst) balances to the partition's mean register
        latency (257.0 ps, where the view's insertion delay of 357.7 ps is its latest
        register's), which took the tree stage's setup from -71.7 to -0.7 ps; after
-       extraction its sign-off run still fails port skew at 125.1 ps (the hub's registers
-       late), so the finding stays open.
+       extraction its sign-off run still failed port skew at 125.1 ps. The sixth pass
+       (runs/khamsin_tbu_sixth_pass.rst) found that skew in the port-skew fix, which had
+       delayed clock gates with port-driven enables, and its sign-off run passes port skew at
+       every corner. Flat timing on it reads -66.2 ps setup and -34.0 ps hold at SS, -35.5 ps
+       hold at FF, as the top's slack check does, so the finding stays open.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.

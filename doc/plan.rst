@@ -831,8 +831,7 @@ of its target.
 
 Sign-off holds the registers on port paths within 5% of the period (47 ps) of the mean at
 every corner. Port registers more than 20 ps ahead of the mean are put behind a chain of
-BUFx2 on their leaf net, and the ECO after routing shortens a chain whose registers came out
-late. A clock gate with a port-driven enable is not a port register itself; the registers
+BUFx2 on their leaf net, and the ECO stage shortens a chain whose registers came out late. A clock gate with a port-driven enable is not a port register itself; the registers
 behind it are. A leaf net whose registers spread over 60 um is split between two drivers,
 because the placement estimate reads half the clock slew that such a net shows once routed.
 
@@ -932,9 +931,10 @@ reasons for each setting.
 The project's own Tcl stages follow synthesis: floorplan and macro placement, power grid,
 timing-driven global placement with ``repair_design`` and ``repair_timing``, the scan flop
 rebuild and chain stitching, then clock tree, routing and the hand-off views. At the top,
-global routing repairs setup and hold on its own parasitics, and an ECO on the extracted
-routed database repairs slew, setup and hold again before the block is routed a second time
-on the kept guides.
+global routing repairs setup and hold on its own parasitics. An ECO stage on the extracted
+routed database (``make eco-top``) repairs slew, setup and hold again and routes the block a
+second time on the kept guides, but it is not yet in the chain to GDS, because its incremental
+global route sends some edited nets far round the congested channels.
 
 Verification
 ------------

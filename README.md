@@ -10,7 +10,7 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 The design is not signed off. The partition's sign-off figures below come from its whole run
 on the ECO database of commit 88f7451 (rebuilt unchanged on commit 2fd3788), the top's from
-its fifth pass on the flow of commit 9c61396 (RTL of commit c71c5b1); the run named gives each.
+its sixth pass on the flow of commit d2425ed (RTL of commit c71c5b1); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,18 +25,18 @@ its fifth pass on the flow of commit 9c61396 (RTL of commit c71c5b1); the run na
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top setup, SS | slack at least 0 | -125.5 ps (open) | signoff khamsin_tbu |
-| Top hold, FF | slack at least 0 | -45.6 ps (open) | signoff khamsin_tbu |
-| Top IR drop | 2.0% | 1.68% VDD, 1.86% VSS at 392 mW | signoff khamsin_tbu |
+| Top setup, SS | slack at least 0 | -66.2 ps (open) | signoff khamsin_tbu |
+| Top hold, FF | slack at least 0 | -35.5 ps (open) | signoff khamsin_tbu |
+| Top IR drop | 2.0% | 1.61% VDD, 1.76% VSS | signoff khamsin_tbu |
 | Flat IR, both levels | 3% at 1.15 x virus | 2.51% worst | `make flat-ir` |
-| Top routing, LVS | clean | 64 router markers and 30 shorts, 5 LVS shorts (open) | signoff khamsin_tbu |
+| Top routing, LVS | clean | 46 router markers and 23 shorts, 7 LVS shorts (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 20/20 | signoff mutants |
 
 The whole sign-off run of the partition (`make signoff-port`) reads SIGNOFF PASS with 28
-checks; the top's fifth-pass run is recorded in runs/khamsin_tbu_fifth_pass.rst. Every open
+checks; the top's sixth-pass run is recorded in runs/khamsin_tbu_sixth_pass.rst. Every open
 item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
@@ -109,13 +109,22 @@ routed-database ECO stage (`make eco-top`) met setup and hold before its route, 
 detailed route stops on a pin with no access point (DRT-1231), so the final database has no
 ECO; the stage is outside the chain to GDS.
 
-Open at the top (signoff/pending): routing and LVS shorts, DRC, setup (fault-log pop to the
-columns' queue clock gates), hold into the fault log and column FIFOs, port skew of the hub,
-clock slew on the BIST control registers and pin slew. On the fifth pass's netlists the
-four-state runs, the BIST of all 40 macros, flat IR (2.51% at most) and the targets pass;
-flat timing fails in the functional mode as the top's slack check does; the scan-path proof
-cannot read the top's final netlist (it holds `assign` statements) and fails; the top's scan
-shift had not finished when the record was written.
+The sixth pass (runs/khamsin_tbu_sixth_pass.rst) found the cause of that skew: the port-skew
+fix took clock gates with port-driven enables as port registers and delayed the walker
+queues' gates, and so about 240 registers behind them. With the gates left out, leaf clock
+nets over 60 um split and setup and hold repaired at global route, its whole sign-off run
+reads setup -66.2 ps (12 endpoints), hold -35.5 ps at FF, port skew within its limit, clock
+slew 67.4 ps at TT on 3 pins, 358 pins over the slew limit, 46 router markers with 23 shorts
+and 7 LVS shorts. The ECO stage now routes without DRT-1231, but its incremental global route
+detours some edited nets by hundreds of microns, so its result (-3.49 ns) is not used and the
+stage stays outside the chain to GDS.
+
+Open at the top (signoff/pending): routing and LVS shorts (signal against the grid's via
+stacks on M3, over the top-row partitions on M6 and M7), DRC, setup (fault-log pop to the
+columns' queue clock gates), hold into the fault log's offers and column FIFOs, clock slew on
+three fault-log registers and pin slew. On the sixth pass's netlists the scan shift of all 36
+chains (45,433 flops), the scan-path proof, the four-state runs, the BIST of all 40 macros
+and the targets pass; flat timing and flat IR are in the run record.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
