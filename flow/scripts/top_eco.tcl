@@ -168,7 +168,7 @@ puts "top_eco: [llength $dma_nets] DMA bus nets kept from buffering"
 # the new routes and for flat timing, where hold inside a block reads a few
 # picoseconds worse than alone
 upsize_slew_drivers 20
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source [file dirname [info script]]/top_clock_fix.tcl
@@ -182,8 +182,8 @@ foreach inst [$block getInsts] {
   }
 }
 fix_port_skew 20e-12 18.5e-12
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 12 -max_buffer_percent 5
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 upsize_slew_drivers 20
 puts "top_eco: repaired, before routing"
 report_worst_slack -max
@@ -248,4 +248,95 @@ puts "top_eco: wires of $cleared nets destroyed"
 # Route the edited nets globally and hand the database to the detailed
 # route's own session (top_droute.tcl), away from the timer's memory
 global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/congestion_eco.rpt
+
+# The incremental global route sends some edited nets round the congested
+# channels: in the sixth pass, 711 um of guides for a net whose pins lie
+# 12 um apart, and the routed ECO read -3.49 ns of setup. Give each edited
+# net whose guides run more than twice its pins' half-perimeter (plus 40 um)
+# a guide over its pins' bounding box, one gcell wider all round, on M2 to
+# M7, with an M1 guide at each pin, in place of its own. A net whose box
+# reaches a partition keeps its own guides beside the box, since the
+# partitions may close the box to it on M2 to M6.
+set gcell 570
+set tech [ord::get_db_tech]
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+set edited_nets [dict create]
+foreach inst $edited {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set edited_nets [$net getName] $net
+  }
+}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set boxed 0
+set kept 0
+set boxed_before 0
+dict for {name net} $edited_nets {
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins $box
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+  }
+  if {[llength $pins] < 2} continue
+  set hpwl [expr {($x1 - $x0) + ($y1 - $y0)}]
+  set length [guide_length $net]
+  if {$length <= 2 * $hpwl + 40 * $dbu} continue
+  set gx0 [expr {max(0, ($x0 / $gcell - 1) * $gcell)}]
+  set gy0 [expr {max(0, ($y0 / $gcell - 1) * $gcell)}]
+  set gx1 [expr {($x1 / $gcell + 2) * $gcell}]
+  set gy1 [expr {($y1 / $gcell + 2) * $gcell}]
+  set near_partition 0
+  foreach partition $partition_boxes {
+    lassign $partition px0 py0 px1 py1
+    if {$gx0 < $px1 && $px0 < $gx1 && $gy0 < $py1 && $py0 < $gy1} { set near_partition 1 }
+  }
+  if {$near_partition} {
+    incr kept
+  } else {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  foreach {layer via} {M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M7} {
+    set box [odb::Rect]
+    $box init $gx0 $gy0 $gx1 $gy1
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+  }
+  foreach pin $pins {
+    set box [odb::Rect]
+    $box init [expr {([$pin xMin] / $gcell) * $gcell}] [expr {([$pin yMin] / $gcell) * $gcell}] \
+      [expr {([$pin xMax] / $gcell + 1) * $gcell}] [expr {([$pin yMax] / $gcell + 1) * $gcell}]
+    odb::dbGuide_create $net [$tech findLayer M1] [$tech findLayer M2] $box 0
+  }
+  incr boxed
+  incr boxed_before $length
+  puts [format "top_eco: %s guides %.1f um for pins %.1f x %.1f um, boxed" $name \
+    [expr {$length / double($dbu)}] [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
+puts [format "top_eco: %d of %d edited nets given box guides (%.0f um of guides before), %d of them beside their own" \
+  $boxed [dict size $edited_nets] [expr {$boxed_before / double($dbu)}] $kept]
 write_db $results/5_2_eco.odb

@@ -1,0 +1,119 @@
+# Take out the grid's rail-to-M7 via stacks that the detailed route left
+# shorted or too close to a signal wire.
+#
+# Each M7 strap meets every rail of its net with a stack of vias and pads on
+# M3 to M6, one every 0.54 um along the strap, and a signal that the router
+# ran along a strap on M3 overlaps the pads of several stacks (sixth pass:
+# 20 of the 23 shorts in the route's own report, most in the hub band).
+# Each rail stays joined to the grid by the stacks of the other M7 straps,
+# 10.8 um apart, and the drop is judged again by sign-off on the result.
+#
+# Inputs: TRIM_DB (database), TRIM_DRC (the route's violation report);
+# output: TRIM_OUT. Prints each stack taken out and the count.
+
+# How many other M2-to-M3 vias of the net stand on the M2 rail through a
+# point
+proc rail_stacks {net cx cy} {
+  set rail ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      if {[$box xMin] > $cx || [$box xMax] < $cx || [$box yMin] > $cy || [$box yMax] < $cy} continue
+      set rail $box
+    }
+  }
+  if {$rail eq ""} { return 0 }
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set name [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
+      if {![regexp -nocase {^via23} $name]} continue
+      if {[$box yMin] > $cy || [$box yMax] < $cy} continue
+      if {[$box xMax] < [$rail xMin] || [$box xMin] > [$rail xMax]} continue
+      if {[$box xMin] <= $cx && [$box xMax] >= $cx} continue
+      incr count
+    }
+  }
+  return $count
+}
+
+proc trim_supply_stacks {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  # Markers between a signal and VDD or VSS on M2 to M6
+  set markers {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs: ([^\n]*)} $entry -> sources]} { error "top_pdn_trim: no sources in '$entry'" }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $entry -> x0 y0 x1 y1 layer]} {
+      error "top_pdn_trim: no box in '$entry'"
+    }
+    if {$layer ni {M2 M3 M4 M5 M6}} continue
+    foreach supply {VDD VSS} {
+      if {[lsearch -exact $sources net:$supply] < 0} continue
+      lappend markers [list $supply [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+  }
+  set removed 0
+  set kept 0
+  foreach marker $markers {
+    lassign $marker supply x0 y0 x1 y1
+    set net [$block findNet $supply]
+    set margin [expr {round(0.02 * $dbu)}]
+    # The stack's centre: a via on M2 to M6 under the marker
+    set centres {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set name [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
+        if {![regexp -nocase {^via(23|34|45|5_6|6_7)} $name]} continue
+        if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin || [$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    foreach centre [lsort -unique $centres] {
+      lassign $centre cx cy
+      set stack {}
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMin] > $cx || [$box xMax] < $cx || [$box yMin] > $cy || [$box yMax] < $cy} continue
+          if {[$box isVia]} {
+            set name [expr {[$box getTechVia] ne "NULL" ? [[$box getTechVia] getName] : [[$box getBlockVia] getName]}]
+            if {![regexp -nocase {^via(23|34|45|5_6|6_7)} $name]} continue
+          } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
+            continue
+          }
+          lappend stack $box
+        }
+      }
+      if {![llength $stack]} continue
+      # Keep the stack where it is its rail's only one: the rails in the
+      # channels between partitions are a strap or two wide
+      set others [rail_stacks $net $cx $cy]
+      if {$others < 1} {
+        incr kept
+        puts [format "top_pdn_trim: %s stack at (%.3f, %.3f) um kept, the only one on its rail" $supply \
+          [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+        continue
+      }
+      foreach box $stack {
+        odb::dbSBox_destroy $box
+      }
+      incr removed
+      puts [format "top_pdn_trim: %s stack at (%.3f, %.3f) um taken out, %d shapes" $supply \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [llength $stack]]
+    }
+  }
+  puts "top_pdn_trim: [llength $markers] markers against the grid, $removed stacks taken out, $kept kept"
+  return $removed
+}
+
+if {[info exists ::env(TRIM_DB)]} {
+  read_db $::env(TRIM_DB)
+  trim_supply_stacks $::env(TRIM_DRC)
+  write_db $::env(TRIM_OUT)
+}
