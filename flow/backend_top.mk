@@ -39,9 +39,10 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 # Slew, setup and hold ECO on the extracted routed database, in three
 # sessions: extraction, the edits with their global routes, and a detailed
 # route of the whole block on the kept guides. Not in the chain to the final
-# database: the incremental global route of the edits sent some edited nets
-# hundreds of microns round the congested channels (711 um of guides for a
-# 12 um net), and the routed ECO read -3.49 ns of setup (sixth-pass record).
+# database: the incremental global route of the edits sends edited nets
+# hundreds of microns round the congested channels, and with those nets
+# given box guides instead the route left 752 violations after pass 10 and
+# the routed ECO read -1.60 ns of setup and hold (seventh-pass record).
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
   $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_droute.tcl
@@ -49,10 +50,13 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl 
 	$(call top_stage,top_eco.tcl)
 	$(call top_stage,top_droute.tcl,ROUTE_STEP=eco,_eco)
 
-# Fill, netlist, parasitics and final timing
+# Grid via stacks left against signals taken out, fill, netlist, parasitics
+# and final timing, on the routed database (the ECO stays outside the chain)
+TOP_FINAL_FROM ?= 5_route
 final-top: $(TOP_DIR)/6_final.odb
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(STAGES)/top_final.tcl
-	$(call top_stage,top_final.tcl)
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb \
+  $(STAGES)/top_final.tcl $(STAGES)/top_pdn_trim.tcl
+	$(call top_stage,top_final.tcl,FINAL_FROM=$(TOP_FINAL_FROM))
 
 # GDS, streamed beside the DEF with the platform's layer map. The
 # partition's GDS is merged once it exists; without it the partitions stay

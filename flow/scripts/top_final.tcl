@@ -1,7 +1,15 @@
 # Top fill, views and final timing
 
 source [file dirname [info script]]/top_corners.tcl
-read_db $results/5_route.odb
+
+# The routed database: the ECO's (5_3_eco) or the route's (5_route), with the
+# router's own violation report beside it
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_route"}]
+read_db $results/$from.odb
+
+# Take out the grid's via stacks that the router left against a signal
+source [file dirname [info script]]/top_pdn_trim.tcl
+trim_supply_stacks $results/reports/${from}_drc.rpt
 
 # Fill every row gap, each threshold flavour with its own fillers
 set fillers {}
