@@ -10,7 +10,7 @@ khamsin_tbu,hold_slack_ns,-0.035455
 khamsin_tbu,max_delays_ns,0.943
 khamsin_tbu,period_ns,0.943
 khamsin_tbu,power_mw,392.508
-khamsin_tbu,setup_slack_ns,-0.066163
+khamsin_tbu,setup_slack_ns,-0.066155
 khamsin_tbu,synth_cells,23152
 khamsin_tbu,timed_endpoints,31598
 khamsin_tbu,wire_length_um,800705

@@ -10,7 +10,7 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 The design is not signed off. The partition's sign-off figures below come from its whole run
 on the ECO database of commit 88f7451 (rebuilt unchanged on commit 2fd3788), the top's from
-its sixth pass on the flow of commit d2425ed (RTL of commit c71c5b1); the run named gives each.
+its seventh pass on the flow of commit 943fa90 (RTL of commit c71c5b1); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,16 +27,16 @@ its sixth pass on the flow of commit d2425ed (RTL of commit c71c5b1); the run na
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
 | Top setup, SS | slack at least 0 | -66.2 ps (open) | signoff khamsin_tbu |
 | Top hold, FF | slack at least 0 | -35.5 ps (open) | signoff khamsin_tbu |
-| Top IR drop | 2.0% | 1.61% VDD, 1.76% VSS | signoff khamsin_tbu |
+| Top IR drop | 2.0% | 1.61% VDD, 1.77% VSS | signoff khamsin_tbu |
 | Flat IR, both levels | 3% at 1.15 x virus | 2.51% worst | `make flat-ir` |
-| Top routing, LVS | clean | 46 router markers and 23 shorts, 7 LVS shorts (open) | signoff khamsin_tbu |
+| Top routing, LVS | clean | 23 router markers and 7 shorts, 6 LVS shorts (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 20/20 | signoff mutants |
 
 The whole sign-off run of the partition (`make signoff-port`) reads SIGNOFF PASS with 28
-checks; the top's sixth-pass run is recorded in runs/khamsin_tbu_sixth_pass.rst. Every open
+checks; the top's seventh-pass run is recorded in runs/khamsin_tbu_seventh_pass.rst. Every open
 item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
@@ -119,12 +119,21 @@ and 7 LVS shorts. The ECO stage now routes without DRT-1231, but its incremental
 detours some edited nets by hundreds of microns, so its result (-3.49 ns) is not used and the
 stage stays outside the chain to GDS.
 
-Open at the top (signoff/pending): routing and LVS shorts (signal against the grid's via
-stacks on M3, over the top-row partitions on M6 and M7), DRC, setup (fault-log pop to the
-columns' queue clock gates), hold into the fault log's offers and column FIFOs, clock slew on
-three fault-log registers and pin slew. On the sixth pass's netlists the scan shift of all 36
-chains (45,433 flops), the scan-path proof, the four-state runs, the BIST of all 40 macros
-and the targets pass; flat timing and flat IR are in the run record.
+The seventh pass (runs/khamsin_tbu_seventh_pass.rst) keeps the sixth pass's route. Its final
+stage takes out the grid's rail-to-M7 via stacks that the router left against a signal (23
+stacks, none that is its rail's only one), which clears every M3 marker but one: its whole
+sign-off run reads 23 router markers with 7 shorts, all but one on M6 and M7, and 6 LVS
+shorts, with IR drop and timing as before. The ECO now gives detoured nets a box guide; its
+route left 752 violations after pass 10 and read -1.60 ns, so it stays outside the chain.
+
+Open at the top (signoff/pending): routing and LVS shorts (against the partitions' VSS on M6 at
+their top edge, between signals on M7 over the top-row partitions), DRC, setup (fault-log pop
+to the columns' queue clock gates), hold into the fault log's offers and column FIFOs, clock
+slew on three fault-log registers and pin slew. On the sixth pass's netlists (the seventh
+pass's final netlist equals, byte for byte, the one that its final stage writes from the same
+route without taking out stacks) the scan shift of all 36 chains (45,433 flops), the scan-path
+proof, the four-state runs, the BIST of all 40 macros and the targets pass; flat timing and
+flat IR are in the run record.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
