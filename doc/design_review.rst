@@ -112,7 +112,11 @@ First review
        (runs/khamsin_tbu_sixth_pass.rst) found that skew in the port-skew fix, which had
        delayed clock gates with port-driven enables, and its sign-off run passes port skew at
        every corner. Flat timing on it reads -66.2 ps setup and -34.0 ps hold at SS, -35.5 ps
-       hold at FF, as the top's slack check does, so the finding stays open.
+       hold at FF, as the top's slack check does, so the finding stays open. The seventh
+       pass (runs/khamsin_tbu_seventh_pass.rst) keeps that timing (flat timing again -66.2
+       and -34.0 ps at SS, -35.5 ps at FF) and reads the hold miss's cause: column 0's
+       message FIFOs are clocked 75 ps after column 0's registers at SS, through a 166 um
+       tap net whose last stage reads 147.4 ps.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.
