@@ -28,7 +28,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(STAGES)/top_cts.tcl $(
 
 # Global route with slew repair, then detailed route
 grt-top: $(TOP_DIR)/5_1_grt.odb
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(STAGES)/top_route.tcl $(STAGES)/top_rc.tcl $(STAGES)/top_clock_fix.tcl
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(STAGES)/top_route.tcl $(STAGES)/top_rc.tcl $(STAGES)/top_clock_fix.tcl \
+  $(STAGES)/top_dma_guides.tcl $(STAGES)/top_dma_buffers.tcl
 	mkdir -p $(TOP_DIR)/reports
 	$(call top_stage,top_route.tcl)
 
@@ -48,7 +49,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 ECO_SCOPE ?= timing
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
-  $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_droute.tcl $(STAGES)/top_rc.tcl
+  $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_dma_buffers.tcl $(STAGES)/top_droute.tcl $(STAGES)/top_rc.tcl
 	$(call top_stage,top_eco.tcl,ECO_EXTRACT=1,_extract)
 	$(call top_stage,top_eco.tcl,ECO_SCOPE=$(ECO_SCOPE))
 	$(call top_stage,top_droute.tcl,ROUTE_STEP=eco,_eco)

@@ -16,6 +16,14 @@ set_false_path -from [get_ports scan_enable]
 set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 set_propagated_clock [all_clocks]
 
+# Buffer the partitions' outputs at their pins and upsize the input port
+# buffers of the DMA bus nets (top_dma_buffers.tcl), then legalize
+source [file dirname [info script]]/top_dma_guides.tcl
+source [file dirname [info script]]/top_dma_buffers.tcl
+buffer_dma_nets BUFx6f_ASAP7_75t_R
+detailed_placement
+check_placement -verbose
+
 # Route signals on M2 to M7, clocks from M4; M8 and M9 carry power alone.
 # The global router treats a layer as unreachable where the layers below it
 # are blocked and the one above it lies outside the routing range: with M7
@@ -88,6 +96,50 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 puts "top_route: $strips M6 obstructions on the partitions' open edge strips"
 
+# Keep M7 off a band 1.2 um wide inside each partition's east and west
+# edges (beside the M7 straps that cross it). In the eighth pass the router
+# took six nets up the vertical channel under the hub over the edge of
+# u_port3 or u_port5 on M7 and came down through the partition's M6 there:
+# 25 of sign-off's 43 router markers, the DRC markers and the LVS shorts to
+# VDD and VSS.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      lappend m7_straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set band [expr {round(1.2 * $dbu)}]
+set clearance [expr {[$m7 getSpacing]}]
+set bands 0
+foreach index {0 1 2 3 4 5 6 7} {
+  set box [[$block findInst u_port$index] getBBox]
+  foreach {x0 x1} [list [$box xMin] [expr {[$box xMin] + $band}] [expr {[$box xMax] - $band}] [$box xMax]] {
+    # Cut the band around the straps that cross it
+    set pieces [list [list $x0 $x1]]
+    foreach strap $m7_straps {
+      lassign $strap sx0 sx1 sy0 sy1
+      if {$sy1 < [$box yMin] || $sy0 > [$box yMax]} continue
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece a b
+        if {$sx1 + $clearance <= $a || $sx0 - $clearance >= $b} { lappend cut $piece; continue }
+        if {$sx0 - $clearance > $a} { lappend cut [list $a [expr {$sx0 - $clearance}]] }
+        if {$sx1 + $clearance < $b} { lappend cut [list [expr {$sx1 + $clearance}] $b] }
+      }
+      set pieces $cut
+    }
+    foreach piece $pieces {
+      odb::dbObstruction_create $block $m7 [lindex $piece 0] [$box yMin] [lindex $piece 1] [$box yMax]
+      incr bands
+    }
+  }
+}
+puts "top_route: $bands M7 obstructions on the partitions' east and west edge bands"
+
 # Keep the double-spacing rule on the trunk and H-tree only; on the leaf
 # nets the router took it off a few at a time, each time routing again
 set ndr_cleared 0
@@ -119,6 +171,21 @@ repair_design
 set db [ord::get_db]
 source [file dirname [info script]]/top_clock_fix.tcl
 fix_clock_slew 45.0
+
+# Split the leaf nets that upsizing left over 45 ps in two (their driver
+# copied onto the far group), and upsize again. The fault log's g_offer[4]
+# leaf read 79.7 ps here with a BUFx24 in the eighth pass and 69.4 ps at TT
+# at sign-off: three of its registers stand 45 um from the other six.
+set slow_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[clock_load_slew $net] > 45.0} { lappend slow_leaves $net }
+}
+puts "top_route: [llength $slow_leaves] clock nets over 45 ps after upsizing: [lmap net $slow_leaves {$net getName}]"
+if {[llength $slow_leaves]} {
+  split_clock_leaves 0.0 $slow_leaves
+  fix_clock_slew 45.0
+}
 
 # Repair setup, then hold, with margins for the detailed route. The fifth
 # pass read -99.1 and -37.8 ps here with no timing repair, and -125.5 and
