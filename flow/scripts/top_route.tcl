@@ -183,7 +183,12 @@ foreach net [$block getNets] {
 }
 puts "top_route: [llength $slow_leaves] clock nets over 45 ps after upsizing: [lmap net $slow_leaves {$net getName}]"
 if {[llength $slow_leaves]} {
+  # Route the new halves globally here: the later incremental route sees
+  # only the resizer's own edits, and in this pass's first run the four
+  # split nets reached the detailed route without guides and were left open
+  global_route -start_incremental
   split_clock_leaves 0.0 $slow_leaves
+  global_route -end_incremental -allow_congestion
   fix_clock_slew 45.0
 }
 
