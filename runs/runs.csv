@@ -63,3 +63,8 @@ khamsin_tbu_grt_eighth_pass,global route (8 iterations; allow congestion),-0.072
 khamsin_tbu_route_eighth_pass,detailed route (12 passes; 4367 s),,,,,52,
 khamsin_tbu_eco_route_eighth_pass,ECO detailed route (killed for memory in pass 9; 4049 s),,,,,53,
 khamsin_tbu_final_eighth_pass,final (signoff run; route without ECO),-0.030661,-0.04963,0.003324,,43,
+khamsin_tbu_grt_ninth_pass,global route (8 iterations; allow congestion),-0.00941,-0.00941,-0.00804,4050,,
+khamsin_tbu_route_ninth_pass,detailed route (12 passes; 3938 s),,,,,42,
+khamsin_tbu_eco_route_ninth_pass,ECO detailed route (killed for memory beside the sign-off run; 511 s),,,,,,
+khamsin_tbu_final_ninth_pass,final (signoff run; route without ECO),-0.027841,-0.07825,-0.00966,,11,
+khamsin_tbu_grt_ninth_pass_split_routed,global route (scratch; split clock nets routed globally; not routed in detail),-0.00941,-0.00941,-0.00041,,,

@@ -10,7 +10,7 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 The design is not signed off. The partition's sign-off figures below come from its whole run
 on the ECO database of commit 88f7451 (rebuilt unchanged on commit 2fd3788), the top's from
-its eighth pass on the flow of commit 84c3966 (RTL of commit c71c5b1); the run named gives each.
+its ninth pass on the flow of commit 416b2e9 (RTL of commit c71c5b1); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,18 +25,18 @@ its eighth pass on the flow of commit 84c3966 (RTL of commit c71c5b1); the run n
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top setup, SS | slack at least 0 | -30.7 ps (open) | signoff khamsin_tbu |
-| Top hold, FF | slack at least 0 | +4.2 ps (+3.3 ps at TT) | signoff khamsin_tbu |
+| Top setup, SS | slack at least 0 | -27.8 ps (open) | signoff khamsin_tbu |
+| Top hold, FF | slack at least 0 | -3.6 ps (open; -9.7 ps at SS) | signoff khamsin_tbu |
 | Top IR drop | 2.0% | 1.62% VDD, 1.80% VSS | signoff khamsin_tbu |
 | Flat IR, both levels | 3% at 1.15 x virus | 2.51% worst | `make flat-ir` |
-| Top routing, LVS | clean | 43 router markers and 10 shorts, 8 LVS shorts (open) | signoff khamsin_tbu |
+| Top routing, LVS | clean | 11 router markers (7 shorts) and 4 open clock nets; 1 LVS short and 4 opens (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 20/20 | signoff mutants |
 
 The whole sign-off run of the partition (`make signoff-port`) reads SIGNOFF PASS with 28
-checks; the top's eighth-pass run is recorded in runs/khamsin_tbu_eighth_pass.rst. Every open
+checks; the top's ninth-pass run is recorded in runs/khamsin_tbu_ninth_pass.rst. Every open
 item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
@@ -138,14 +138,22 @@ markers than the seventh pass's, in the vertical channel under the hub and on M7
 top-row partitions. The ECO stage gains a timing scope (sizing and hold buffers on the kept
 wires), whose route was killed for memory in its ninth pass, so it stays outside the chain.
 
-Open at the top (signoff/pending): routing and LVS shorts (in the vertical channel between
-u_port3 and u_port5 under the hub, between signals on M7 over the top-row partitions), setup
-(fault-log pop to column 0's queue clock gate, a partition's rsp_data to its output port),
-clock slew on three fault-log registers and pin slew (output-port buffers fed across a
-partition, partition input pins and repeaters). On the eighth pass's final netlists the
-scan shift of all 36 chains, the scan-path proof, the four-state runs and the BIST of all 40
-macros pass, and so do flat IR (2.506% at most) and the targets; flat timing fails in the
-functional mode at SS as the slack check does (-30.7 ps) and passes in the shift mode.
+The ninth pass (runs/khamsin_tbu_ninth_pass.rst) runs the top again from the global route.
+A buffer stands beside each partition output pin that drives a DMA bus net, and the DMA input
+port buffers are BUFx6f; M7 is kept off a band inside the partitions' east and west edges;
+the DMA nets' straight M7 guides go only into gcell columns with a free M7 track over the
+top-row partitions; clock leaves still over 45 ps after upsizing are split. Its whole
+sign-off run reads 11 router markers (was 43), with no M7 short and no output-port buffer
+over the slew limit, and 126 slew pins (was 197). The four split leaf clock nets were left
+unrouted (the stage split them after its global route, outside the incremental route), which
+opens parasitics, routing and LVS; the stage now routes them globally (flow of the next
+commit, checked at global route only). Setup reads -27.8 ps and hold -9.7 ps at SS.
+
+Open at the top (signoff/pending): routing and LVS (two nets that come down from M7 through
+u_port3's M6 near its edge, the four unrouted split clock nets), parasitics (the same four
+nets), setup (fault-log pop to the columns' fault-queue clock gates), hold (column registers
+to fault-log offer registers, 2 or 3 endpoints a corner) and pin slew (long-wire repair
+buffers whose nets the detailed route made longer, partition input pins). PROJECT_CHECKS
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
