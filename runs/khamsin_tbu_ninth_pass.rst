@@ -161,6 +161,28 @@ On the final database above (``signoff run signoff/khamsin_tbu.toml -j 8 --recor
    * - pins over the slew limit, SS
      - 197 (47 output-port buffers)
      - 126 (no output-port buffer; worst 0.575 ns at ``wire10776/A``)
+   * - DRC markers beyond a stock block's
+     - 4
+     - 5 (4 M6.AUX.3 and 1 V6.S.1-2-3, at the two M6 shorts on u_port3's edges)
+   * - IR drop, VDD / VSS
+     - 1.62% / 1.80%
+     - 1.84% / 1.979% (limit 2%), the worst points at input port buffers on the north edge
+       (``input368``, ``input158``)
+   * - power (sign-off's figure)
+     - 392.53 mW
+     - 394.23 mW
+
+Its summary line (3,330 s, drc last):
+
+.. code-block:: none
+
+    SIGNOFF FAIL khamsin_tbu (not signed off): 22 passed; failed: parasitics, clocks; open:
+    routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clocks check failed only on its pending row of the eighth pass, under which nothing
+failed; the row is removed. The IR drop rose by about 0.2 points on each rail, with the
+worst points now at the north edge's input port buffers, which this pass upsized from BUFx4
+to BUFx6f: it passes, with 0.02 points left on VSS.
 
 The four open nets are the halves that the global-route stage split off four leaf clock nets
 (``clknet_3_1__leaf_u_fault_log.g_offer[1].u_offer.gated_clk_split`` and three more). The

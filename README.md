@@ -27,8 +27,8 @@ its ninth pass on the flow of commit 416b2e9 (RTL of commit c71c5b1); the run na
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
 | Top setup, SS | slack at least 0 | -27.8 ps (open) | signoff khamsin_tbu |
 | Top hold, FF | slack at least 0 | -3.6 ps (open; -9.7 ps at SS) | signoff khamsin_tbu |
-| Top IR drop | 2.0% | 1.62% VDD, 1.80% VSS | signoff khamsin_tbu |
-| Flat IR, both levels | 3% at 1.15 x virus | 2.51% worst | `make flat-ir` |
+| Top IR drop | 2.0% | 1.84% VDD, 1.979% VSS | signoff khamsin_tbu |
+| Flat IR, both levels | 3% at 1.15 x virus | 2.509% worst | `make flat-ir` |
 | Top routing, LVS | clean | 11 router markers (7 shorts) and 4 open clock nets; 1 LVS short and 4 opens (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
@@ -153,7 +153,10 @@ Open at the top (signoff/pending): routing and LVS (two nets that come down from
 u_port3's M6 near its edge, the four unrouted split clock nets), parasitics (the same four
 nets), setup (fault-log pop to the columns' fault-queue clock gates), hold (column registers
 to fault-log offer registers, 2 or 3 endpoints a corner) and pin slew (long-wire repair
-buffers whose nets the detailed route made longer, partition input pins). PROJECT_CHECKS
+buffers whose nets the detailed route made longer, partition input pins). On the ninth pass's final netlists the scan-path proof, the
+four-state runs, the BIST of all 40 macros, flat IR (2.509% at most) and the targets pass;
+flat timing fails in all four runs because the four unrouted nets' drivers have no
+parasitics, and the scan shift of the top's chains had not ended when this was written.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
