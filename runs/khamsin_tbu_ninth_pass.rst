@@ -202,3 +202,17 @@ BUFx16f 125 um north of it in band 0 (``net10777``); with four like nets (``wire
 ``wire10794``, ``wire10788``, ``wire10778``) it is a long-wire buffer that the global-route
 stage's repair put in, whose net the detailed route took another way than the global route's
 estimate. Not analysed further in this pass.
+
+Project checks on this database's netlists (sign-off's layout/final.v of both levels):
+
+* scan shift (``make scan-shift-top``): PASS, 36 chains of khamsin_tbu shift as traced
+  (45,433 flops), 1,690 s of simulation;
+* scan paths (``make scan-paths``): PASS, 36 scan_in ports, 32 of 32 partition scan_in pins;
+* four-state (``make fourstate-final``): PASS at both levels;
+* BIST on netlists (``make bist-netlist``): PASS at both levels, all 40 macros;
+* flat IR (``make flat-ir``): PASS every partition and rail, 2.509% at most (u_port4, VSS)
+  at 1.15 times the virus power against 3.0%;
+* flat timing (``make flat-timing``): FAIL in all four runs (func and shift, slow and fast):
+  the four unrouted split nets' drivers have no parasitics, and the script does not time a
+  netlist with a driver left without them;
+* targets (``make targets``): PASS.
