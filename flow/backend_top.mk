@@ -45,7 +45,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 # sixth and seventh passes found not to converge (seventh-pass record).
 # Not in the chain to the final database: in the eighth pass the timing
 # scope's route was killed for memory (48.9 GB) in its pass 9, at 53
-# violations (eighth-pass record).
+# violations; in the ninth it stopped in pass 2 on a pin with no access
+# point (DRT-1231). ECO_NO_ACCESS, exported, names such pins for the route's
+# next start (top_droute.tcl).
 ECO_SCOPE ?= timing
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \

@@ -216,3 +216,22 @@ Project checks on this database's netlists (sign-off's layout/final.v of both le
   the four unrouted split nets' drivers have no parasitics, and the script does not time a
   netlist with a driver left without them;
 * targets (``make targets``): PASS.
+
+ECO (timing scope, outside the chain)
+-------------------------------------
+
+``make eco-top`` with ``ECO_SCOPE=timing`` on the routed database. The first start of its
+route was killed for memory beside the whole sign-off run (the machine's 47 GB shared with
+the sign-off's checks), 511 s in; the extraction and edit sessions were not repeated after
+it. On the extracted parasitics the edit session read -27.84 ps setup and -9.66 ps hold
+before the edits and +10.05 ps and +10.26 ps after them: 9 cells resized (7 up, 2 Vt swaps)
+and 35 hold buffers; 77 cells new, resized or moved, and the wires of 4,203 nets (those of
+the 2,851 cells edited or within 2 um of one) destroyed. Its full global route gave the four
+split clock nets guides (22 to 45 each).
+
+The route's second start (10 threads, alone on the machine) read 10,954 violations after
+pass 0 and 1,158 after pass 1, and stopped in pass 2 on a pin with no access point
+(DRT-1231, ``u_miss_arbiter.g_offer[3].u_offer.q[18]$_DFF_P_/SE``, a register that the ECO
+had not touched), 2,245 s in, 21.7 GB at most. The route now takes such pins in
+``ECO_NO_ACCESS`` and destroys the wires of every net on their cells and on the cells within
+2 um before it starts (104 nets for this pin).

@@ -31,6 +31,41 @@ source [file dirname [info script]]/top_dma_guides.tcl
 set straight [guide_dma_straight]
 puts "top_droute: $straight DMA bus nets guided straight down on M7"
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ECO_NO_ACCESS: pins that a previous start of this route stopped on with no
+# access point (DRT-1231), as the router printed them. Destroy the wires of
+# every net on their cells and on the cells within 2 um, so that the router
+# reaches those pins afresh. The ninth pass's ECO route stopped in its pass
+# 2 on a scan-enable pin of a miss-arbiter register that the ECO had not
+# touched (DRT-1231).
+if {$step eq "eco" && [info exists ::env(ECO_NO_ACCESS)] && $::env(ECO_NO_ACCESS) ne ""} {
+  set block [ord::get_db_block]
+  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set cleared 0
+  set pins [regexp -all -inline {\S+} $::env(ECO_NO_ACCESS)]
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    if {$inst eq "NULL"} { error "top_droute: no cell $name for pin $pin" }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+      set b [$other getBBox]
+      if {[[$other getMaster] isBlock] || [$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "top_droute: wires of $cleared nets destroyed around [llength $pins] pins without access"
+}
 # Stop after the pass numbered 11 and report what is left. The passes after
 # it changed little (58 to 56 violations), and the next one grew to 49 GB
 # and was killed for memory on this 47 GB machine. The ECO's route stops a
