@@ -235,3 +235,20 @@ pass 0 and 1,158 after pass 1, and stopped in pass 2 on a pin with no access poi
 had not touched), 2,245 s in, 21.7 GB at most. The route now takes such pins in
 ``ECO_NO_ACCESS`` and destroys the wires of every net on their cells and on the cells within
 2 um before it starts (104 nets for this pin).
+
+Open, and not tried in this pass
+--------------------------------
+
+* The four split clock nets: the global-route stage now routes them globally (commit after
+  this pass's flow); the stage and the detailed route were not run again.
+* Routing: ``net3268`` and ``net2256`` come down from M7 through u_port3's M6, one just
+  inside the new M7 band at its east edge, the other 1.5 um inside its north edge, where no
+  band stands.
+* Timing: setup at the fault log's ``record_pop`` registers and the small hold misses wait on
+  a routed ECO.
+* Pin slew: the long-wire repair buffers of the global route whose nets the detailed route
+  took elsewhere (``wire10776`` and its like nets out of band 0).
+* IR: the upsized DMA input port buffers raised the drop to 1.979% on VSS against 2%.
+* The placement stage's DMA net search marks ``update_done`` of each partition dont_touch
+  (see Causes read); not changed, since the placement was not run again.
+* ``make signoff`` end to end was not run in this pass.

@@ -153,11 +153,12 @@ Open at the top (signoff/pending): routing and LVS (two nets that come down from
 u_port3's M6 near its edge, the four unrouted split clock nets), parasitics (the same four
 nets), setup (fault-log pop to the columns' fault-queue clock gates), hold (column registers
 to fault-log offer registers, 2 or 3 endpoints a corner) and pin slew (long-wire repair
-buffers whose nets the detailed route made longer, partition input pins). On the ninth pass's final netlists the scan shift of all 36
-chains, the scan-path proof, the four-state runs, the BIST of all 40 macros, flat IR (2.509%
-at most) and the targets pass;
-flat timing fails in all four runs because the four unrouted nets' drivers have no
-parasitics.
+buffers whose nets the detailed route made longer, partition input pins). On the ninth
+pass's final netlists the scan shift of all 36 chains, the scan-path proof, the four-state
+runs, the BIST of all 40 macros, flat IR (2.509% at most) and the targets pass; flat timing
+fails in all four runs because the four unrouted nets' drivers have no parasitics. The
+timing ECO met setup and hold before its route (+10.05 / +10.26 ps); its route stopped on a
+pin with no access point (DRT-1231), so the ECO stays outside the chain.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
