@@ -234,7 +234,8 @@ pass 0 and 1,158 after pass 1, and stopped in pass 2 on a pin with no access poi
 (DRT-1231, ``u_miss_arbiter.g_offer[3].u_offer.q[18]$_DFF_P_/SE``, a register that the ECO
 had not touched), 2,245 s in, 21.7 GB at most. The route now takes such pins in
 ``ECO_NO_ACCESS`` and destroys the wires of every net on their cells and on the cells within
-2 um before it starts (104 nets for this pin).
+2 um before it starts (104 nets for this pin). Its third start, with that pin, was killed
+for memory in pass 0 (444 s in) beside a CI run of the repository on the same machine.
 
 Open, and not tried in this pass
 --------------------------------
