@@ -237,6 +237,20 @@ had not touched), 2,245 s in, 21.7 GB at most. The route now takes such pins in
 2 um before it starts (104 nets for this pin). Its third start, with that pin, was killed
 for memory in pass 0 (444 s in) beside a CI run of the repository on the same machine.
 
+The fourth start, with the same pin and alone on the machine, passed pass 2 and ended after
+pass 10 (3,243 s, 21.9 GB at most):
+
+.. code-block:: none
+
+    pass  0      1     2    3    4    5   6   7   8   9   10
+    viol  11208  1164  775  222  102  75  49  47  45  45  44
+
+A final stage on it in a scratch folder (``FINAL_FROM=5_3_eco``) took out 26 grid stacks
+against signals (29 markers against the grid, none kept) and read on its own extraction
+-17.07 ps setup at SS (total -44.57 ps) and +7.57 ps hold, with 120 pins over the slew limit
+in its report: the ECO's +10.05 ps setup before its route did not hold after it, and its hold
+repair did. Sign-off was not run on it, and it stays outside the chain.
+
 Open, and not tried in this pass
 --------------------------------
 

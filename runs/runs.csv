@@ -70,3 +70,5 @@ khamsin_tbu_final_ninth_pass,final (signoff run; route without ECO),-0.027841,-0
 khamsin_tbu_grt_ninth_pass_split_routed,global route (scratch; split clock nets routed globally; not routed in detail),-0.00941,-0.00941,-0.00041,,,
 khamsin_tbu_eco_route_ninth_pass_2,ECO detailed route (stopped in pass 2 on DRT-1231; 2245 s; 1158 after pass 1),,,,,,
 khamsin_tbu_eco_route_ninth_pass_3,ECO detailed route with ECO_NO_ACCESS (killed for memory beside a CI run in pass 0; 444 s),,,,,,
+khamsin_tbu_eco_route_ninth_pass_4,ECO detailed route with ECO_NO_ACCESS (11 passes; 3243 s),,,,,44,
+khamsin_tbu_eco_final_ninth_pass,final on the ECO route (scratch; not signed off),-0.01707,-0.04457,0.00757,,,

@@ -157,8 +157,10 @@ buffers whose nets the detailed route made longer, partition input pins). On the
 pass's final netlists the scan shift of all 36 chains, the scan-path proof, the four-state
 runs, the BIST of all 40 macros, flat IR (2.509% at most) and the targets pass; flat timing
 fails in all four runs because the four unrouted nets' drivers have no parasitics. The
-timing ECO met setup and hold before its route (+10.05 / +10.26 ps); its route stopped on a
-pin with no access point (DRT-1231), so the ECO stays outside the chain.
+timing ECO met setup and hold before its route (+10.05 / +10.26 ps); routed (after a start
+that stopped on a pin with no access point, DRT-1231), its final stage read -17.07 ps setup
+and +7.57 ps hold with 44 router markers before the grid trim. It was not signed off and
+stays outside the chain.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
