@@ -46,15 +46,33 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 # Not in the chain to the final database: in the eighth pass the timing
 # scope's route was killed for memory (48.9 GB) in its pass 9, at 53
 # violations; in the ninth it stopped in pass 2 on a pin with no access
-# point (DRT-1231). ECO_NO_ACCESS, exported, names such pins for the route's
-# next start (top_droute.tcl).
+# point (DRT-1231). ECO_NO_ACCESS names such pins for the route's next
+# start (top_droute.tcl); the recipe below adds them itself.
 ECO_SCOPE ?= timing
+
+# The ECO's detailed route, started again up to three times: a start that
+# stops on a pin with no access point (DRT-1231) adds the pin to
+# ECO_NO_ACCESS for the next, and its log is kept beside the next one's
+define top_eco_route
+	mkdir -p $(TOP_DIR)/logs
+	pins="$$ECO_NO_ACCESS"; log=$(TOP_DIR)/logs/top_droute_eco.log; \
+	for start in 1 2 3; do \
+	  ( cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) $(TOP_STAGE_ENV) ROUTE_STEP=eco ECO_NO_ACCESS="$$pins" \
+	    /usr/bin/time -f 'top_droute %e s, %M kB' \
+	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(STAGES)/top_droute.tcl > $$log 2>&1 ) \
+	    && { tail -1 $$log; exit 0; }; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+	  echo "ECO route start $$start stopped on DRT-1231 at $$pin; starting again"; \
+	  cp $$log $(TOP_DIR)/logs/top_droute_eco_start$$start.log; pins="$$pins $$pin"; \
+	done; exit 1
+endef
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
   $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_dma_buffers.tcl $(STAGES)/top_droute.tcl $(STAGES)/top_rc.tcl
 	$(call top_stage,top_eco.tcl,ECO_EXTRACT=1,_extract)
 	$(call top_stage,top_eco.tcl,ECO_SCOPE=$(ECO_SCOPE))
-	$(call top_stage,top_droute.tcl,ROUTE_STEP=eco,_eco)
+	$(call top_eco_route)
 
 # Grid via stacks left against signals taken out, fill, netlist, parasitics
 # and final timing, on the routed database (the ECO stays outside the chain)

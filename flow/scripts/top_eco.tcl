@@ -21,19 +21,35 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set ::clock_tree_built 1
 
-# ECO_SCOPE=timing repairs setup and hold alone, with small margins, and
-# keeps the routes of every net that the edits leave alone (see below);
-# the full scope (the default) also repairs slew and the clocks and routes
-# the whole block again.
+# ECO_SCOPE=timing repairs slew (unless ECO_SLEW is 0), setup and hold,
+# and keeps the routes of every net that the edits leave alone (see below);
+# the full scope (the script's default; the make target's is timing) also
+# repairs the clocks and routes the whole block again.
 set scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
 if {$scope ni {full timing}} { error "top_eco: ECO_SCOPE is full or timing, not $scope" }
 puts "top_eco: scope $scope"
 
-# Timing scope: nets that the edits change are estimated from their
-# placement, the rest keep the extracted parasitics read below
+# Timing scope: nets that the edits change are estimated from their global
+# routes, the rest keep the extracted parasitics read below. The ninth
+# pass estimated them from placement: each cell that the setup repair
+# swapped or resized had its nets estimated as Steiner trees from then on,
+# though a Vt swap keeps its wires, and the worst path, whose only edit was
+# a Vt swap on a fanout-ten buffer, read 1,238.5 ps of arrival before the
+# route and 1,270.2 ps after it (+10.05 ps of setup slack became -17.07).
+# The block is therefore routed globally in this session first, as the
+# resizer's incremental global route needs anyway: on the guides read with
+# the database alone, the first resize crashed (signal 11 in
+# GRouteDbCbk::instItermsDirty) and the repair stopped on a net whose guides
+# reached one of its three pins (RSZ-0074). The kept wires stay.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M8 1.0
 if {$scope eq "timing"} {
   source [file dirname [info script]]/top_rc.tcl
-  estimate_parasitics -placement
+  global_route -congestion_iterations 8 -allow_congestion
+  estimate_parasitics -global_routing
 }
 foreach corner $corners {
   read_spef -corner $corner $results/5_3_eco_before.spef
@@ -52,19 +68,7 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -violators -format end
 
-# Keep the global routes, so that only the edited nets are routed again.
-# The timing scope routes the block globally in this session first: on the
-# guides read with the database alone, the first resize crashed (signal 11
-# in GRouteDbCbk::instItermsDirty) and the repair stopped on a net whose
-# guides reached one of its three pins (RSZ-0074). The kept wires stay.
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M6 0.15
-set_global_routing_layer_adjustment M7 0.05
-set_global_routing_layer_adjustment M8 1.0
-if {$scope eq "timing"} {
-  global_route -congestion_iterations 8 -allow_congestion
-}
+# Keep the global routes, so that only the edited nets are routed again
 global_route -start_incremental
 
 # Each cell's master, place and connections
@@ -119,6 +123,16 @@ proc upsize_slew_drivers {margin} {
     foreach {candidate size} [lsort -stride 2 -index 1 -real $sizes] {
       replace_cell $inst $candidate
       if {[load_slew $net] <= $limit - $margin} break
+    }
+    # A wire-limited net gains little from its driver: in the ninth pass a
+    # BUFx16f to BUFx24 took a 220 um net on M2 and M3 from 575 to 568 ps.
+    # Keep the old driver where the largest size stays over the limit, and
+    # leave the net to the resizer's buffering.
+    if {[load_slew $net] > $limit} {
+      replace_cell $inst $master
+      puts [format "top_eco: %s %s kept, load slew %.1f ps over the limit at every size" \
+        [get_full_name $inst] $master $start]
+      continue
     }
     incr resized
     puts [format "top_eco: %s %s -> %s, load slew %.1f -> %.1f ps" [get_full_name $inst] $master \
@@ -210,10 +224,28 @@ if {$scope eq "timing" && [info exists ::env(ECO_SPLIT_CLOCKS)]} {
 if {$scope eq "timing"} {
   # Sizing, Vt and pin swaps alone for setup: on the routed database the
   # resizer's buffer removal estimated from a global route that this
-  # session has not made, and crashed (signal 11 in getPinGridPositions)
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_buffering \
+  # session has not made, and crashed (signal 11 in getPinGridPositions).
+  # The setup margin covers the edited nets' global-route estimates, which
+  # read 18 ps short of the extraction on the ninth pass's worst path
+  # (-9.41 ps at the global-route stage, -27.84 ps once routed).
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
   repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+
+  # Then slew (ECO_SLEW, on by default): upsize the drivers of the nets
+  # whose loads are over the limit, where a larger driver brings them under
+  # it. The ninth pass's final database had 126 pins over the limit, among
+  # them the loads of column drivers (BUFx2) on the straight M7 nets down to
+  # the top-row partitions' dn_data pins, which only their drivers can mend
+  # (the DMA bus nets keep dont_touch). It comes last: on the routed ninth
+  # pass, after these resizes both the resizer's buffering (repair_design)
+  # and its setup repair stopped with EST-0104 (inconsistent parasitics
+  # state), with the edited nets estimated from placement or from the
+  # global route alike. Wire-limited nets are left to the global-route
+  # stage's second slew repair on the routes themselves.
+  if {![info exists ::env(ECO_SLEW)] || $::env(ECO_SLEW)} {
+    upsize_slew_drivers 20
+  }
 } else {
   # Slew first, by resizing and then by the resizer's buffering where a
   # resized driver is not enough; then setup; then hold, with a margin for

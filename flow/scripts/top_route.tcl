@@ -165,6 +165,30 @@ report_worst_slack -min
 # again, and with them this repair had not ended after 15 minutes
 repair_design
 
+# Route the repair's new nets and repair slew again on their global routes.
+# The repair places its long-wire buffers along each net's Steiner tree,
+# which crosses the partitions, and times the new nets on that estimate;
+# the incremental route then takes some of them round a partition on M2 and
+# M3. In the ninth pass, wire10777's net ran 79 um on M2 and 139 um on M3
+# down the west channel, and its load read 575 ps of slew at sign-off
+# (limit 320 ps): 63 of the 126 pins over the limit were such buffers' inputs.
+# The second repair times the nets on those routes and estimates its own new
+# nets; run inside an incremental route, which routes each buffered net
+# again as it goes, it had not ended after 11 minutes.
+global_route -start_incremental
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "top_route: slew and capacitance on the repaired nets' global routes"
+report_check_types -max_slew -max_capacitance -violators -format end
+repair_design -slew_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "top_route: after the second slew repair"
+report_check_types -max_slew -max_capacitance -violators -format end
+
 # Upsize the clock drivers whose clock pins read over 45 ps at the slow
 # corner on the global route (three fault-log registers read 67.4 ps at TT
 # in the seventh pass, against sign-off's 60 ps)
@@ -206,4 +230,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "top_route: slew and capacitance at the end of the stage"
+report_check_types -max_slew -max_capacitance -violators -format end
 write_db $results/5_1_grt.odb
