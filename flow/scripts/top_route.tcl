@@ -219,7 +219,14 @@ if {[llength $slow_leaves]} {
 # Repair setup, then hold, with margins for the detailed route. The fifth
 # pass read -99.1 and -37.8 ps here with no timing repair, and -125.5 and
 # -45.6 ps once extracted. Its worst path was a chain of BUFx2 at fanout
-# ten that the clock-tree stage's placement estimate had not seen.
+# ten that the clock-tree stage's placement estimate had not seen. The
+# clock drivers resized above leave their nets' parasitics out of date, and
+# the resizer refuses to start on them (EST-0104, inconsistent parasitics
+# state, once the second slew repair had run). An estimate from the global
+# route alone does not clear that state (tried on the ninth pass's route);
+# one from placement does, and the global route's then replaces it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 5
 detailed_placement -max_displacement {600 200}
