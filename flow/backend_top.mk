@@ -43,11 +43,12 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 # (the default) sizes for setup and buffers for hold; ECO_SCOPE=full also
 # repairs slew and the clocks and routes the whole block again, which the
 # sixth and seventh passes found not to converge (seventh-pass record).
-# Not in the chain to the final database: in the eighth pass the timing
-# scope's route was killed for memory (48.9 GB) in its pass 9, at 53
-# violations; in the ninth it stopped in pass 2 on a pin with no access
-# point (DRT-1231). ECO_NO_ACCESS names such pins for the route's next
-# start (top_droute.tcl); the recipe below adds them itself.
+# In the chain to the final database from the tenth pass on: its routed
+# timing ECO met hold (+4.59 ps, was -12.40), left 41 pins over the slew
+# limit (62) and 12 router markers (34), with setup 3 ps worse (-30.90 ps,
+# was -27.64). In the ninth pass its route stopped in pass 2 on a pin with
+# no access point (DRT-1231): ECO_NO_ACCESS names such pins for the route's
+# next start (top_droute.tcl), and the recipe below adds them itself.
 ECO_SCOPE ?= timing
 
 # The ECO's detailed route, started again up to three times: a start that
@@ -75,8 +76,9 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl 
 	$(call top_eco_route)
 
 # Grid via stacks left against signals taken out, fill, netlist, parasitics
-# and final timing, on the routed database (the ECO stays outside the chain)
-TOP_FINAL_FROM ?= 5_route
+# and final timing, on the ECO's routed database (TOP_FINAL_FROM=5_route
+# takes the route without the ECO)
+TOP_FINAL_FROM ?= 5_3_eco
 final-top: $(TOP_DIR)/6_final.odb
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb \
   $(STAGES)/top_final.tcl $(STAGES)/top_pdn_trim.tcl

@@ -41,6 +41,13 @@ puts "top_eco: scope $scope"
 # the database alone, the first resize crashed (signal 11 in
 # GRouteDbCbk::instItermsDirty) and the repair stopped on a net whose guides
 # reached one of its three pins (RSZ-0074). The kept wires stay.
+# This did not cure the estimate: in the tenth pass the estimate from this
+# session's global route printed over 1,000 pins of routed nets without a
+# route (EST-0026), and the same worst path read 1,219.5 ps of arrival
+# after the repair against 1,281.8 ps once routed (an upsize with a Vt
+# change of u_fault_log._3373_ on it, with +20.83 ps of setup slack
+# estimated and -30.90 ps routed). Not changed since; see the tenth-pass
+# record.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M6 0.15
