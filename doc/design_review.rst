@@ -120,8 +120,12 @@ First review
        (runs/khamsin_tbu_eighth_pass.rst) gives the trunk, H-tree and tap nets the tree's
        double-spacing rule: band 0 comes out 21 ps before column 0 at SS, and sign-off's
        slack check meets hold at every corner (+3.3 ps at TT, the least), and flat timing
-       reads hold +4.7 ps at SS and +4.2 ps at FF; setup still misses by 30.7 ps at SS (the fault log's pop to column 0's fault-queue gate enable), so the
-       finding stays open.
+       reads hold +4.7 ps at SS and +4.2 ps at FF; setup still misses by 30.7 ps at SS (the
+       fault log's pop to column 0's fault-queue gate enable). The tenth pass
+       (runs/khamsin_tbu_tenth_pass.rst), with the timing ECO in the chain, meets hold at
+       every corner in sign-off and in flat timing (+4.6 ps at SS, +8.9 ps at FF); flat
+       timing reads setup -30.9 ps at SS (-111.8 ps in all, four registers of u_port2's skid
+       buffer among the misses), so the finding stays open.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.
@@ -130,7 +134,10 @@ First review
      - Run. With the bumps as sources, the top's ir check reads 1.80% on VDD and 1.77% on
        VSS at 393.6 mW, within the 2.0% share, after the M8 and M9 straps went to 2.0 um a
        pair every 6.25 um (1.6 um every 10 um read 2.69% and 3.59%). The flat IR script
-       passes every partition and rail, 2.51% at most at 1.15 times the virus power.
+       passes every partition and rail, 2.51% at most at 1.15 times the virus power. On the
+       tenth pass (runs/khamsin_tbu_tenth_pass.rst) the top's ir check reads 1.85% on VDD
+       and 2.016% on VSS, over the share at the north edge's DMA input port buffers, which
+       the ninth pass upsized; flat IR passes at 2.509% at most.
    * - 10
      - A 500 x 250 um outline lets a partition grow only to 116 x 119 um, 7% above the cell
        estimate, before MISS_DEPTH or timing-driven growth.

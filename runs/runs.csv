@@ -72,3 +72,10 @@ khamsin_tbu_eco_route_ninth_pass_2,ECO detailed route (stopped in pass 2 on DRT-
 khamsin_tbu_eco_route_ninth_pass_3,ECO detailed route with ECO_NO_ACCESS (killed for memory beside a CI run in pass 0; 444 s),,,,,,
 khamsin_tbu_eco_route_ninth_pass_4,ECO detailed route with ECO_NO_ACCESS (11 passes; 3243 s),,,,,44,
 khamsin_tbu_eco_final_ninth_pass,final on the ECO route (scratch; not signed off),-0.01707,-0.04457,0.00757,,,
+khamsin_tbu_grt_tenth_pass_incremental_slew,global route (second slew repair inside an incremental route; stopped after 11 minutes in that repair),,,,4050,,
+khamsin_tbu_grt_tenth_pass_est0104,global route (setup repair stopped with EST-0104 after the second slew repair),,,,4050,,
+khamsin_tbu_grt_tenth_pass,global route (second slew repair; 1123 s),-0.00941,-0.01333,0.01201,4050,,
+khamsin_tbu_route_tenth_pass,detailed route (12 passes; 3433 s),,,,,34,
+khamsin_tbu_final_tenth_pass_no_eco,final on the route without the ECO (scratch; not signed off),-0.02764,-0.03588,-0.0124,,,
+khamsin_tbu_eco_route_tenth_pass,ECO detailed route (11 passes; 4280 s; no DRT-1231),,,,,12,
+khamsin_tbu_final_tenth_pass,final (signoff run; timing ECO in the chain),-0.030901,-0.030901,0.004594,,7,

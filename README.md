@@ -10,7 +10,7 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 The design is not signed off. The partition's sign-off figures below come from its whole run
 on the ECO database of commit 88f7451 (rebuilt unchanged on commit 2fd3788), the top's from
-its ninth pass on the flow of commit 416b2e9 (RTL of commit c71c5b1); the run named gives each.
+its tenth pass on the flow of commit f1baa28 (RTL of commit c71c5b1); the run named gives each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,18 +25,18 @@ its ninth pass on the flow of commit 416b2e9 (RTL of commit c71c5b1); the run na
 | Partition IR drop | 0.6% | 0.43% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | `make targets` |
-| Top setup, SS | slack at least 0 | -27.8 ps (open) | signoff khamsin_tbu |
-| Top hold, FF | slack at least 0 | -3.6 ps (open; -9.7 ps at SS) | signoff khamsin_tbu |
-| Top IR drop | 2.0% | 1.84% VDD, 1.979% VSS | signoff khamsin_tbu |
+| Top setup, SS | slack at least 0 | -30.9 ps, 1 endpoint (open) | signoff khamsin_tbu |
+| Top hold, every corner | slack at least 0 | +4.6 ps | signoff khamsin_tbu |
+| Top IR drop | 2.0% | 1.85% VDD, 2.016% VSS (open) | signoff khamsin_tbu |
 | Flat IR, both levels | 3% at 1.15 x virus | 2.509% worst | `make flat-ir` |
-| Top routing, LVS | clean | 11 router markers (7 shorts) and 4 open clock nets; 1 LVS short and 4 opens (open) | signoff khamsin_tbu |
+| Top routing, LVS | clean | 7 router markers and 1 LVS short, all on one net (open) | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | pass | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 20/20 | signoff mutants |
 
 The whole sign-off run of the partition (`make signoff-port`) reads SIGNOFF PASS with 28
-checks; the top's ninth-pass run is recorded in runs/khamsin_tbu_ninth_pass.rst. Every open
+checks; the top's tenth-pass run is recorded in runs/khamsin_tbu_tenth_pass.rst. Every open
 item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
@@ -149,18 +149,23 @@ unrouted (the stage split them after its global route, outside the incremental r
 opens parasitics, routing and LVS; the stage now routes them globally (flow of the next
 commit, checked at global route only). Setup reads -27.8 ps and hold -9.7 ps at SS.
 
-Open at the top (signoff/pending): routing and LVS (two nets that come down from M7 through
-u_port3's M6 near its edge, the four unrouted split clock nets), parasitics (the same four
-nets), setup (fault-log pop to the columns' fault-queue clock gates), hold (column registers
-to fault-log offer registers, 2 or 3 endpoints a corner) and pin slew (long-wire repair
-buffers whose nets the detailed route made longer, partition input pins). On the ninth
-pass's final netlists the scan shift of all 36 chains, the scan-path proof, the four-state
-runs, the BIST of all 40 macros, flat IR (2.509% at most) and the targets pass; flat timing
-fails in all four runs because the four unrouted nets' drivers have no parasitics. The
-timing ECO met setup and hold before its route (+10.05 / +10.26 ps); routed (after a start
-that stopped on a pin with no access point, DRT-1231), its final stage read -17.07 ps setup
-and +7.57 ps hold with 44 router markers before the grid trim. It was not signed off and
-stays outside the chain.
+The tenth pass (runs/khamsin_tbu_tenth_pass.rst) runs the top again from the global route
+with the split leaves routed globally, a second slew repair on the repaired nets' own global
+routes, and the routed timing ECO in the chain to the final database (it estimates its edited
+nets from its own global route, upsizes slew drivers last and restarts its route on
+DRT-1231). Its whole sign-off run passes parasitics and hold at every corner, and reads setup
+-30.9 ps at SS on one endpoint, 40 pins over the slew limit (was 126), 7 router markers, 1 LVS
+short and 2 DRC markers, all on one net (`net3268`) that comes down from M7 through
+u_port3's M6 at its east edge, and IR drop 2.016% on VSS against 2% (VDD 1.85%).
+
+Open at the top (signoff/pending): routing, LVS and DRC (`net3268`), setup (fault-log pop
+to a column's fault-queue clock gate; the ECO's estimate of the nets it touches read that path
+62 ps early), pin slew (mostly long-wire repair buffers' inputs) and IR drop on VSS at the
+north edge's DMA input port buffers. On the tenth pass's final netlists the scan shift of all
+36 chains, the scan-path proof, the four-state runs, the BIST of all 40 macros and the targets
+pass; flat IR passes (2.509% at most); flat timing fails in func at SS (-30.9 ps, and four
+registers of u_port2's request skid buffer 6.4 to 13.8 ps short through the hierarchy, which
+the slack check on the partition's view does not show) and passes in the other three runs.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
