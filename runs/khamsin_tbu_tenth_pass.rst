@@ -243,7 +243,11 @@ Open, and not tried in this pass
   97.8 ps ahead of the launching register, and the path crosses the hub on two BUFx16f
   repeaters (176 ps). The ECO's estimate of touched nets is wrong in both forms tried
   (Steiner trees from placement, 32 ps early in the ninth pass; the session's own global
-  route, 62 ps early here); keeping the extracted parasitics on resized nets was not tried.
+  route, 62 ps early here); keeping the extracted parasitics on resized nets was tried only up to the edit session: in a
+  scratch session on this pass's route with no estimate at all (the extracted parasitics
+  alone, which the resizer then leaves on the nets it resizes), the setup repair ran without
+  EST-0104, resized 14 cells (5 up, 9 Vt swaps) and read this path at 1,229.7 ps of arrival
+  (+20.38 ps); it was not routed.
 * Flat timing: u_port2's skid registers, 13.8 ps short at SS through the hierarchy.
 * Slew: 40 pins at SS, mostly long-wire repair buffers' inputs; their routes were not read
   one by one in this pass.
