@@ -77,6 +77,9 @@ Reset of the ring_clk domain alone
   command is never returned for a new one. Neither reset alone causes a command to be taken
   twice or a result to be taken for another command.
 
+A clock may be stopped only while its own reset is low, once three of its rising edges have
+passed since the reset fell. The other domain keeps working while it is stopped.
+
 Top-level ports
 ---------------
 
@@ -296,7 +299,8 @@ and is zero otherwise.
      - the walker reported an error (walk fault 2 or 3)
 
 Codes 6 to 15 are not used. When several causes apply, the first in the order malformed,
-context, translation or external, permission is reported.
+context, translation or external, permission is reported. A request whose context is disabled
+is answered with the context fault at its lookup and sends no walk.
 
 Rights
 ------
@@ -431,7 +435,8 @@ Fault record
 fault code and ``spec`` at 0 gives one record. A record that finds no room is dropped and
 counted; ``lost`` is the number of records dropped there since the last record left,
 saturating at 15. When records have been dropped and none is waiting, a record with fault
-code 0 carries the count alone. The column nodes count drops in the same way. The fault log
+code 0 carries the count alone. Such a record makes no log entry, and the log adds its ``lost``
+count to ``FAULT_OVERFLOW``. The column nodes count drops in the same way. The fault log
 adds every ``lost`` field and every record it drops itself into its overflow count, so every
 record that is lost anywhere is counted once.
 
@@ -471,7 +476,9 @@ on unchanged. A command with ``hop`` 0 is taken and answered by one response pac
 ``response`` 1, the command's ``hop``, ``cmd`` and ``addr``, its status and the read data
 (zero for a write or a failed command). The node answers its own responses before passing
 packets on. It keeps one command that needs the ``clk`` domain at a time, and answers
-``busy`` to another that arrives meanwhile.
+``busy`` to another that arrives meanwhile. The node's responses may leave in another order
+than its commands, because every command that does not wait for the ``clk`` domain is
+answered at once.
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +540,13 @@ packets on. It keeps one command that needs the ``clk`` domain at a time, and an
      - clk
      - bits 39:0 fail flags (partition p at bits [5p+4:5p]), bit 62 running, bit 63 done
 
-A fault log entry is {``port`` [71:69], the record's bits [68:0]}. Other addresses, a read of a
-write-only register and a write of a read-only one answer ``error``. A command for the
-``clk`` domain answers ``busy`` while that domain is in reset, after a ring reset until the
-``clk`` side is idle, and, for ``TABLE`` and ``BIST_START``, while BIST runs. A table write
-while another table write is outstanding cannot happen, because the node keeps one ``clk``
-command at a time.
+Bits that the table does not name read as zero. A fault log entry is {``port`` [71:69], the
+record's bits [68:0]}. Other addresses, a read of a write-only register and a write of a
+read-only one answer ``error``. A command for the ``clk`` domain answers ``busy`` while that
+domain is in reset, after a ring reset until the ``clk`` side is idle, and, for ``TABLE`` and
+``BIST_START``, while BIST runs. A command that answers ``error`` does so whatever the state
+of the ``clk`` domain. A table write while another table write is outstanding cannot happen,
+because the node keeps one ``clk`` command at a time.
 
 Ordering rules
 --------------
@@ -554,8 +562,10 @@ Hit against fill on one set
   waiting walk that is not stale, and carries no walk fault, is installed unless a covering
   invalidation cancels it first. The install data waits in the walk's owner entry, and
   the owner replays after its install has read the set. A fill whose page and context already sit in the set
-  overwrites that way, so no set holds two copies of a page. An invalid way is taken first,
-  and otherwise the tree-PLRU victim.
+  overwrites that way, so no set holds two copies of a page. The lowest-numbered invalid way
+  is taken first, and otherwise the tree-PLRU victim. The tree is updated by every request
+  that hits a valid way, whatever its fault, and by every install. Replays, misses and
+  invalidations leave it unchanged.
 
 Two misses to one page
   A miss to a page and context whose walk is outstanding and not stale joins that walk and
@@ -617,14 +627,14 @@ BIST against traffic
 
 Walk requests and fault records between ports
   A port's walk requests leave on ``walk_req`` in the order the port sent them, and its fault
-  records enter the fault log in order. Between ports the order on ``walk_req`` and in the
-  log is free: the top takes turns over the columns, and each column over its two
-  partitions.
+  records enter the fault log in the order of the port's responses that give them. Between
+  ports the order on ``walk_req`` and in the log is free: the top takes turns over the
+  columns, and each column over its two partitions.
 
 Request flow control
   ``req_ready`` falls whenever a request taken now could meet a full miss queue, so a miss
   never finds the queue full. The queue keeps back one entry for each lookup that can be
   ahead of it (one in the request skid, the one being accepted and three in P2 to P4), so
-  hits also stop once only five entries are free. MISS_DEPTH is 8, so the port takes new
-  requests while at most three entries are in use, so hits stop while four or more
-  requests wait for walks.
+  hits also stop once fewer than five entries are free. The port takes new requests while
+  at most MISS_DEPTH - 5 entries are in use. MISS_DEPTH is 8, so that is three entries,
+  and hits stop while four or more requests wait for walks.
