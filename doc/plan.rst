@@ -199,7 +199,8 @@ The response leaves after edge 4, four cycles from pin to pin against the six al
 remaining two cycles are a reserve for timing closure. Spending one needs a run record that
 shows the path which forced it.
 
-The PLRU state of the set is updated at the end of P3 for hits and installs.
+The PLRU state of the set is updated at the end of P3 by every request that hits a valid way,
+whatever its fault, and by every install. Replays, misses and invalidations leave it unchanged.
 
 Credits and the output buffer
 -----------------------------
@@ -558,7 +559,9 @@ Each partition has a March C- engine that tests its five macros in parallel thro
 wrapper multiplexers. The engine writes the background bit replicated over the row and
 compares each read with it. March C- makes ten operations on each row, one in each cycle, and
 the last compare takes one more, so a run takes 641 cycles from start to done (0.60 us at
-1.06 GHz). ``bist_fail`` keeps one flag per macro in the order tag, data, S1, key, S2.
+1.06 GHz). On an idle partition ``bist_done`` pulses 646 cycles after the BIST start's transfer
+on ``dn``. It is registered at the 645th rising edge after the transfer and sampled at the
+646th. ``bist_fail`` keeps one flag per macro in the order tag, data, S1, key, S2.
 
 ``u_bist_control`` sends the BIST start to all eight partitions on ``dn``. A partition stops
 accepting requests from the transfer of the start, and a request transferred at that same
@@ -931,10 +934,16 @@ reasons for each setting.
 The project's own Tcl stages follow synthesis: floorplan and macro placement, power grid,
 timing-driven global placement with ``repair_design`` and ``repair_timing``, the scan flop
 rebuild and chain stitching, then clock tree, routing and the hand-off views. At the top,
-global routing repairs setup and hold on its own parasitics. An ECO stage on the extracted
-routed database (``make eco-top``) repairs slew, setup and hold again and routes the block a
-second time on the kept guides, but it is not yet in the chain to GDS, because its incremental
-global route sends some edited nets far round the congested channels.
+global routing repairs setup and hold on its own parasitics. Four ECO rounds follow the
+detailed route (``make eco-top``, ``eco2-top``, ``eco3-top`` and ``eco4-top``), each on the
+routed database of the one before. A round extracts the parasitics in a session of its own,
+repairs slew, setup and hold on them, and routes again only the nets of the edited cells and
+of the cells within 2 um of them, keeping every other wire. The final stage takes the fourth
+round's database (``5_9_eco4``), trims the grid's via stacks that the router left against a
+signal, fills the rows and writes the netlist, parasitics and final timing. ``make gds-top``
+streams the GDS from it, and the full build behind ``make signoff`` runs this whole chain.
+``TOP_FINAL_FROM`` selects an earlier database for the final stage (``5_7_eco3``,
+``5_5_eco2``, ``5_3_eco`` or ``5_route``).
 
 Verification
 ------------
