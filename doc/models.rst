@@ -434,8 +434,9 @@ consistent with the interface specification and is proposed for it.
 #. ``req_ready`` may rise while the free miss-queue entries outnumber the requests in the
    skid and the lookups in P1 to P4. The constant form of the interface specification (five
    entries held back) is stricter and equally safe.
-#. The replacement victim is free. The models check every choice, so any policy that takes
-   an invalid way first is safe.
+#. The models leave the replacement victim free and check every choice, so any policy that
+   takes an invalid way first is safe. The design follows the interface specification (Hit
+   against fill on one set).
 #. After ``rst_n`` software treats every unacknowledged invalidation as complete, because
    the TLB is empty and no earlier request is answered. A table write in progress at the
    reset may have reached some replicas only, so the tables must be written again, as the
