@@ -39,10 +39,11 @@ function-top:
 	signoff run signoff/khamsin_tbu.toml --only lock,design,bench,coverage,mutants --out build/signoff/khamsin_tbu.function
 
 # Flow checks of every landing: the partition through placement, its floorplan
-# checks, the top's synthesis on the placed partition, and early sign-off of both
+# checks and pin order, the top's synthesis on the placed partition, and early
+# sign-off of both
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) --no-print-directory place-port timing-port check-floorplan test-check-floorplan
+	$(MAKE) --no-print-directory place-port timing-port check-floorplan test-check-floorplan test-pin-order
 	signoff run signoff/tbu_port.toml --early build/tbu_port/3_place.odb --out build/ci/tbu_port.early
 	$(MAKE) --no-print-directory abstract-port synth-top
 	signoff run signoff/khamsin_tbu.toml --early build/khamsin_tbu/1_synth.v --out build/ci/khamsin_tbu.early

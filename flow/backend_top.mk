@@ -17,7 +17,8 @@ define top_stage
 	tail -1 $(TOP_DIR)/logs/$(basename $(1))$(3).log
 endef
 
-.PHONY: place-top cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top final-top gds-top signoff-top-layout
+.PHONY: place-top cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top final-top gds-top views-top \
+  pin-order-top backend-top test-pin-order signoff-top-layout
 
 place-top: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(STAGES)/top_place.tcl
@@ -128,7 +129,8 @@ $(TOP_DIR)/5_9_eco4.odb: $(TOP_DIR)/5_7_eco3.odb $(TOP_SDC) $(STAGES)/top_eco.tc
 # 5_3_eco the first's, 5_route the route without the ECO)
 TOP_FINAL_FROM ?= 5_9_eco4
 final-top: $(TOP_DIR)/6_final.odb
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/$(TOP_FINAL_FROM).odb \
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
+  $(TOP_DIR)/$(TOP_FINAL_FROM).odb \
   $(STAGES)/top_final.tcl $(STAGES)/top_pdn_trim.tcl
 	$(call top_stage,top_final.tcl,FINAL_FROM=$(TOP_FINAL_FROM))
 
@@ -152,6 +154,43 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(wildcard $(PORT_DIR)/6_final.gd
 	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	tail -1 $(TOP_DIR)/logs/gds.log
+
+# View SDC: without driving cells, which the timing model would count into every arc
+TOP_VIEW_SDC := $(TOP_DIR)/views.sdc
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	mkdir -p $(TOP_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+# Views for the chip from the final database, one corner a session
+views-top: $(TOP_DIR)/views.done
+$(TOP_DIR)/views.done: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_VIEW_SDC) $(STAGES)/top_views.tcl \
+  $(STAGES)/top_corners.tcl $(PORT_DIR)/views.done
+	$(call top_stage,top_views.tcl,VIEW_SDC=$(TOP_VIEW_SDC) CORNERS=slow,_slow)
+	$(call top_stage,top_views.tcl,VIEW_SDC=$(TOP_VIEW_SDC) CORNERS=typical,_typical)
+	$(call top_stage,top_views.tcl,VIEW_SDC=$(TOP_VIEW_SDC) CORNERS=fast,_fast)
+	touch $@
+
+# Signal pins of each edge in order, from the final database
+pin-order-top: $(TOP_DIR)/khamsin_tbu_pin_order.txt
+$(TOP_DIR)/khamsin_tbu_pin_order.txt: $(TOP_DIR)/6_final.odb $(STAGES)/pin_order.tcl
+	$(call top_stage,pin_order.tcl,PIN_DB=$(TOP_DIR)/6_final.odb PIN_ORDER=$@)
+
+backend-top: gds-top views-top pin-order-top
+
+# Show that the pin order lists every pin of the placed partition once, and
+# that it stops on a pin without a placement
+PIN_TEST_DIR := $(BUILD_DIR)/tests/unplaced_pin
+test-pin-order: $(PORT_DIR)/3_place.odb
+	mkdir -p $(PIN_TEST_DIR)
+	cd $(FLOW_ROOT) && PIN_DB=$(PORT_DIR)/3_place.odb PIN_ORDER=$(PIN_TEST_DIR)/placed.txt \
+	  openroad -no_init -no_splash -exit $(STAGES)/pin_order.tcl
+	cd $(FLOW_ROOT) && PLACED_DB=$(PORT_DIR)/3_place.odb PIN_ORDER=$(PIN_TEST_DIR)/placed.txt \
+	  COPY_DB=$(PIN_TEST_DIR)/3_place.odb openroad -no_init -no_splash -exit tests/cases/unplaced_pin.tcl
+	cd $(FLOW_ROOT) && ! PIN_DB=$(PIN_TEST_DIR)/3_place.odb PIN_ORDER=$(PIN_TEST_DIR)/unplaced.txt \
+	  openroad -no_init -no_splash -exit $(STAGES)/pin_order.tcl > $(PIN_TEST_DIR)/unplaced.log 2>&1
+	grep "FAIL pin order: .* is not placed" $(PIN_TEST_DIR)/unplaced.log
+	test ! -e $(PIN_TEST_DIR)/unplaced.txt
+	@echo "pin_order lists every pin once and fails on an unplaced pin, as it must"
 
 # Bump feed points for sign-off's IR analysis, from the built grid. The
 # output is committed; rerun this when the top grid changes.

@@ -2,7 +2,7 @@
 
 # Targets that build each level to GDS and views; the flow fragments define them
 PORT_FINAL_TARGET ?= backend-port
-TOP_FINAL_TARGET ?= gds-top
+TOP_FINAL_TARGET ?= backend-top
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build
