@@ -134,37 +134,75 @@ the chain data, because the scan flops have only an inverted output.
 Hand-off views
 --------------
 
-A full build writes these views under ``build/``, one folder for each level.
+``make backend-port`` writes the partition's views to ``build/tbu_port/``, and ``make
+backend-top`` writes the top's to ``build/khamsin_tbu/``, each from the final database and
+parasitics of its level. ``make signoff`` builds both. You take the SDC files from
+``constraints/``, and the IR report from the top's sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - Files
      - Contents
    * - GDS
-     - top, partition
+     - ``6_final.gds``
      - final layout, the top with its eight partitions in place
    * - LEF
-     - top, partition
+     - ``tbu_port.lef``, ``khamsin_tbu.lef``
      - abstract with outline, signal pins, supply pins (M9 at the top, M6 in the partition)
        and obstructions over the routing layers
    * - Liberty
-     - top, partition
+     - ``tbu_port_CORNER.lib``, ``khamsin_tbu_CORNER.lib`` (CORNER is slow, typical or fast)
      - one file for each corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C), each
        written with that corner alone and without a driving cell on the clock port
    * - netlist
-     - top, partition
+     - ``6_final.v``
      - final Verilog with scan flops and stitched chains
    * - SPEF
-     - top, partition
+     - ``6_final.spef``
      - parasitics of the final layout, from the kit's one set of extraction rules
    * - SDC
-     - top, partition
+     - ``constraints/khamsin_tbu.func.sdc``, ``constraints/khamsin_tbu.shift.sdc`` and the
+       partition's pair
      - constraints for the functional mode and for scan shift
    * - pin order
-     - top
-     - the signal pins of each edge in order from the west
+     - ``khamsin_tbu_pin_order.txt``, top only
+     - the signal pins of each edge in order
    * - IR report
-     - top
+     - ``build/signoff/khamsin_tbu/``, top only
      - static drop on each rail at the top and in each partition
+
+An output that the block ties to a constant carries that constant as its function in the
+Liberty views, because the timing model has no arc for it.
+
+Pin order
+~~~~~~~~~
+
+The pin-order file has one line for each signal pin of the top, edge by edge in the order
+north, south, east and west. Pins on the north and south edges are counted from the west,
+and pins on the east and west edges from the south. The two lines that begin with ``#`` give
+the block's name and size and then the column names. The supply pins are not listed, because
+they are straps over the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``edge``
+     - ``north``, ``south``, ``east`` or ``west``
+   * - ``order``
+     - place along the edge, from 1
+   * - ``pin``
+     - port name, with the bit index of a bus (``p0_req_data[0]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape from the block's origin, in um
+
+The file is written only when every signal pin has exactly one placed shape, on one layer,
+and that shape touches exactly one edge. Otherwise ``make backend-top`` stops and names the
+pins that break the rule.

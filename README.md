@@ -50,9 +50,9 @@ item stands in signoff/pending; the figures are in runs/signoff.csv.
     make ci
 
 It runs the function checks of both levels (design, bench, coverage and mutants), the
-partition flow through placement with its floorplan checks and early sign-off, the top's
-synthesis with early sign-off, the BIST unit test and the scan-path check on its small
-netlists, side by side. `.ci/run` calls it.
+partition flow through placement with its floorplan checks, pin-order test and early
+sign-off, the top's synthesis with early sign-off, the BIST unit test and the scan-path
+check on its small netlists, side by side. `.ci/run` calls it.
 `make model` runs the Murphi models (outside CI, needs the Debian package rumur).
 
 ## Back end
@@ -62,6 +62,7 @@ netlists, side by side. `.ci/run` calls it.
 | `make backend-port` | partition scan, clock tree, route, fill, GDS and one timing view a corner |
 | `make signoff-port` | the whole sign-off run of the partition |
 | `make gds-top` | the top on the partition's views, to its GDS |
+| `make backend-top` | the top to its GDS, with its LEF, one Liberty view a corner and its pin order |
 | `make bump-sources` | the bump feed points for the top's IR analysis, from its grid (signoff/khamsin_tbu.power.toml) |
 | `make checks` | scan shift, scan paths, four-state, BIST on netlists, flat timing, flat IR and targets |
 | `make signoff` | both levels from a clean state, both sign-off runs and every check |
