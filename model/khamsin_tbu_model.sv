@@ -947,7 +947,7 @@ package khamsin_tbu_model_pkg;
       pages.forget_olds();
     endfunction
 
-    // The partitions leave service at the third edge after rst_n falls
+    // Ports, partitions and the fault log lose their state when rst_n falls
     function void reset_partitions(longint cycle);
       for (int p = 0; p < PORTS; p++) begin
         ports[p].reset();

@@ -15,11 +15,9 @@ module khamsin_tbu_tb;
 
   localparam logic [2:0] STATUS_LOST = 3'd7;
 
-  // The partitions register a reset that a top register drives, so their
-  // outputs fall at the third edge after rst_n falls. After rst_n rises the
-  // domain leaves reset in five cycles (two of synchronizer, one top register,
-  // two in the partition), and req_ready, from a register, is first 1 one edge later.
-  localparam int FALL_EDGES = 3;
+  // After rst_n rises the domain leaves reset in five cycles (two of
+  // synchronizer, one top register, two in the partition), and req_ready,
+  // from a register, is first 1 one edge later
   localparam int RELEASE_CYCLES = 5;
 
   // Clocks and resets
@@ -341,7 +339,7 @@ module khamsin_tbu_tb;
     for (int p = 0; p < 8; p++) begin
       if (ports_down && (req_ready[p] !== 1'b0 || rsp_valid[p] !== 1'b0)) begin
         fail($sformatf("port %0d: req_ready %b rsp_valid %b %0s", p, req_ready[p], rsp_valid[p],
-                       rst_n ? "before the clk domain left reset" : "after the third edge with rst_n low"));
+                       rst_n ? "before the clk domain left reset" : "while rst_n is low"));
       end
     end
     if (walker_down && (walk_req_valid !== 1'b0 || walk_fill_ready !== 1'b0)) begin
@@ -360,11 +358,11 @@ module khamsin_tbu_tb;
     int delay;
     cycle++;
 
-    // Ports keep working up to the third edge after rst_n falls, walker outputs stop at once.
-    // After the rise no transfer may happen before the edge at which the domain leaves reset.
-    ports_live = judge && (rst_n || cycle <= rst_fall_cycle + FALL_EDGES);
+    // Ports and walker stop as soon as rst_n falls. After the rise no transfer
+    // may happen before the edge at which the domain leaves reset.
+    ports_live = judge && rst_n;
     if (judge && !rst_n) begin
-      check_reset_outputs(cycle > rst_fall_cycle + FALL_EDGES, 1'b1);
+      check_reset_outputs(1'b1, 1'b1);
     end else if (judge && rst_rise_cycle >= 0 && cycle <= rst_rise_cycle + RELEASE_CYCLES) begin
       check_reset_outputs(1'b1, cycle < rst_rise_cycle + RELEASE_CYCLES);
     end
@@ -442,8 +440,8 @@ module khamsin_tbu_tb;
       rsp_ready[p] <= next_ready(ready_mode[p], ready_percent[p]);
     end
 
-    // Requests taken up to the third edge are lost with the reset
-    if (judge && !rst_n && cycle == rst_fall_cycle + FALL_EDGES) begin
+    // Requests in flight are lost with the reset
+    if (judge && !rst_n && cycle == rst_fall_cycle + 1) begin
       model.reset_partitions(cycle);
       for (int p = 0; p < 8; p++) begin
         head_seen[p] = 0;
@@ -2312,7 +2310,7 @@ module khamsin_tbu_tb;
       if (!found) begin
         fail($sformatf("the held fill never went onto walk_fill (%0d cycles)", count));
       end
-      // Keep a request presented on every port through the reset: the ports may take three more
+      // Keep a request presented on every port through the reset, which no port may take
       for (int p = 0; p < 8; p++) begin
         directed[p].delete();
         for (int j = 0; j < 4; j++) begin
@@ -3035,6 +3033,132 @@ module khamsin_tbu_tb;
              model.walker.fills_sent, model.walker.acknowledgments, model.ring.passed);
   endtask
 
+  // Handshakes from the fall of rst_n to each port's first acceptance after the release
+  bit          watch_reset = 0;
+  bit          watch_released = 0;
+  longint      watch_edge;
+  longint      watch_rise_edge;
+  int          reset_accepts [8];
+  int          reset_answers [8];
+  longint      restart_edge [8];
+
+  always @(posedge clk) begin
+    if (watch_reset) begin
+      watch_edge++;
+      for (int p = 0; p < 8; p++) begin
+        if (restart_edge[p] < 0) begin
+          if (rsp_valid[p] !== 1'b0 && rsp_ready[p]) begin
+            reset_answers[p]++;
+          end
+          if (req_valid[p] && req_ready[p] !== 1'b0) begin
+            if (watch_released && watch_edge - watch_rise_edge > RELEASE_CYCLES) begin
+              restart_edge[p] = watch_edge - watch_rise_edge;
+            end else begin
+              reset_accepts[p]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // rst_n falling at several phases of clk with every port busy both ways
+  task automatic test_reset_handshakes();
+    real phases [5] = '{0.05, 0.3, 0.55, 0.8, 0.97};
+    int busy_ports;
+    int accepts;
+    int answers;
+    bit restarted;
+    open_port_contexts();
+    fill_delay_min = 4;
+    fill_delay_max = 40;
+    foreach (phases[k]) begin
+      $display("rst_n falling %0.3f ns after a clk edge with all ports busy", phases[k] * period_ns);
+      warm_virus_pages();
+      for (int p = 0; p < 8; p++) begin
+        ready_mode[p] = READY_ALWAYS;
+        port_mode[p] = MODE_VIRUS;
+      end
+      wait_cycles(60);
+
+      // Fall with a request and an answer about to transfer on every port
+      @(posedge clk);
+      #(phases[k] * period_ns);
+      busy_ports = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (req_valid[p] && req_ready[p] && rsp_valid[p] && rsp_ready[p]) begin
+          busy_ports++;
+        end
+        reset_accepts[p] = 0;
+        reset_answers[p] = 0;
+        restart_edge[p] = -1;
+        port_mode[p] = MODE_IDLE;
+      end
+      if (busy_ports != 8) begin
+        fail($sformatf("only %0d ports had a request and an answer both about to transfer when rst_n fell", busy_ports));
+      end
+      watch_edge = 0;
+      watch_released = 0;
+      watch_reset = 1;
+      rst_fall_cycle = cycle;
+      rst_n = 1'b0;
+      model.reset_walker_channel();
+      walk_head_seen = 0;
+      wait_cycles(8);
+
+      // Release at the same phase and wait for every port to take its held request
+      #(phases[k] * period_ns);
+      for (int p = 0; p < 8; p++) begin
+        first_ready_cycle[p] = -1;
+        first_accept_cycle[p] = -1;
+      end
+      watch_rise_edge = watch_edge;
+      watch_released = 1;
+      rst_rise_cycle = cycle;
+      rst_n = 1'b1;
+      for (int waited = 0; waited < 40; waited++) begin
+        restarted = 1;
+        for (int p = 0; p < 8; p++) begin
+          if (restart_edge[p] < 0) begin
+            restarted = 0;
+          end
+        end
+        if (restarted) begin
+          break;
+        end
+        @(posedge clk);
+      end
+      watch_reset = 0;
+      rst_rise_cycle = -1;
+
+      // Count what crossed the ports in between
+      accepts = 0;
+      answers = 0;
+      for (int p = 0; p < 8; p++) begin
+        accepts += reset_accepts[p];
+        answers += reset_answers[p];
+        if (reset_accepts[p] != 0 || reset_answers[p] != 0) begin
+          fail($sformatf("port %0d: %0d requests accepted and %0d answers transferred between the fall of rst_n and the restart",
+                         p, reset_accepts[p], reset_answers[p]));
+        end
+        if (restart_edge[p] != RELEASE_CYCLES + 1) begin
+          fail($sformatf("port %0d: first request after the release accepted at edge %0d after the rise, expected %0d",
+                         p, restart_edge[p], RELEASE_CYCLES + 1));
+        end
+      end
+      $display("phase %0.3f ns: %0d requests accepted and %0d answers transferred with the ports in reset, restart at edge %0d",
+               phases[k] * period_ns, accepts, answers, restart_edge[0]);
+
+      // Enable the contexts again
+      wait_idle(8'hFF, 2000, "held requests after the release");
+      for (int p = 0; p < 8; p++) begin
+        table_write(TABLE_CONTEXT, p, {57'd0, 1'b1, 6'(p)});
+      end
+    end
+    stop_traffic(3000);
+    drain_fault_log(0);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "virus": test_virus();
@@ -3042,7 +3166,10 @@ module khamsin_tbu_tb;
       "drain": test_drain();
       "faults": test_faults();
       "ring": test_ring();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        test_reset_handshakes();
+      end
       "ring_reset": test_ring_reset();
       "bist": test_bist();
       "tlb": test_tlb();
