@@ -102,6 +102,9 @@ module khamsin_tbu (
   logic                 walk_fill_space;
   logic                 ring_in_space;
   logic                 ring_out_pending;
+  logic [7:0]           partition_req_ready;
+  logic [7:0]           partition_rsp_valid;
+  logic [7:0]           partition_rsp_ready;
 
   logic [7:0]           miss_valid;
   logic [7:0]           miss_ready;
@@ -186,22 +189,51 @@ module khamsin_tbu (
     hub_reset_n <= clk_reset_n;
   end
 
-  // Close the walker and ring handshakes as soon as their reset is asserted,
-  // because the synchronous resets act only a clock edge or two later
+  // Close the DMA, walker and ring handshakes as soon as their reset is
+  // asserted, because the synchronous resets act one to three clock edges later
   assign walk_req_valid = walk_request_valid & clk_reset_n;
   assign walk_fill_ready = walk_fill_space & clk_reset_n;
   assign ring_in_ready = ring_in_space & ring_reset_n;
   assign ring_out_valid = ring_out_pending & ring_reset_n;
+
+  assign p0_req_ready = partition_req_ready[0] & clk_reset_n;
+  assign p1_req_ready = partition_req_ready[1] & clk_reset_n;
+  assign p2_req_ready = partition_req_ready[2] & clk_reset_n;
+  assign p3_req_ready = partition_req_ready[3] & clk_reset_n;
+  assign p4_req_ready = partition_req_ready[4] & clk_reset_n;
+  assign p5_req_ready = partition_req_ready[5] & clk_reset_n;
+  assign p6_req_ready = partition_req_ready[6] & clk_reset_n;
+  assign p7_req_ready = partition_req_ready[7] & clk_reset_n;
+
+  assign p0_rsp_valid = partition_rsp_valid[0] & clk_reset_n;
+  assign p1_rsp_valid = partition_rsp_valid[1] & clk_reset_n;
+  assign p2_rsp_valid = partition_rsp_valid[2] & clk_reset_n;
+  assign p3_rsp_valid = partition_rsp_valid[3] & clk_reset_n;
+  assign p4_rsp_valid = partition_rsp_valid[4] & clk_reset_n;
+  assign p5_rsp_valid = partition_rsp_valid[5] & clk_reset_n;
+  assign p6_rsp_valid = partition_rsp_valid[6] & clk_reset_n;
+  assign p7_rsp_valid = partition_rsp_valid[7] & clk_reset_n;
+
+  // Gate rsp_ready into the partitions as well, so that no answer leaves a
+  // partition's buffer while its rsp_valid is held at 0
+  assign partition_rsp_ready[0] = p0_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[1] = p1_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[2] = p2_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[3] = p3_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[4] = p4_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[5] = p5_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[6] = p6_rsp_ready & clk_reset_n;
+  assign partition_rsp_ready[7] = p7_rsp_ready & clk_reset_n;
 
   // Partition 0
   tbu_port u_port0 (
     .clk             (clk),
     .rst_n           (port_reset_n[0]),
     .req_valid       (p0_req_valid),
-    .req_ready       (p0_req_ready),
+    .req_ready       (partition_req_ready[0]),
     .req_data        (p0_req_data),
-    .rsp_valid       (p0_rsp_valid),
-    .rsp_ready       (p0_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[0]),
+    .rsp_ready       (partition_rsp_ready[0]),
     .rsp_data        (p0_rsp_data),
     .miss_valid      (miss_valid[0]),
     .miss_ready      (miss_ready[0]),
@@ -227,10 +259,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[0]),
     .req_valid       (p1_req_valid),
-    .req_ready       (p1_req_ready),
+    .req_ready       (partition_req_ready[1]),
     .req_data        (p1_req_data),
-    .rsp_valid       (p1_rsp_valid),
-    .rsp_ready       (p1_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[1]),
+    .rsp_ready       (partition_rsp_ready[1]),
     .rsp_data        (p1_rsp_data),
     .miss_valid      (miss_valid[1]),
     .miss_ready      (miss_ready[1]),
@@ -256,10 +288,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[1]),
     .req_valid       (p2_req_valid),
-    .req_ready       (p2_req_ready),
+    .req_ready       (partition_req_ready[2]),
     .req_data        (p2_req_data),
-    .rsp_valid       (p2_rsp_valid),
-    .rsp_ready       (p2_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[2]),
+    .rsp_ready       (partition_rsp_ready[2]),
     .rsp_data        (p2_rsp_data),
     .miss_valid      (miss_valid[2]),
     .miss_ready      (miss_ready[2]),
@@ -285,10 +317,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[1]),
     .req_valid       (p3_req_valid),
-    .req_ready       (p3_req_ready),
+    .req_ready       (partition_req_ready[3]),
     .req_data        (p3_req_data),
-    .rsp_valid       (p3_rsp_valid),
-    .rsp_ready       (p3_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[3]),
+    .rsp_ready       (partition_rsp_ready[3]),
     .rsp_data        (p3_rsp_data),
     .miss_valid      (miss_valid[3]),
     .miss_ready      (miss_ready[3]),
@@ -314,10 +346,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[2]),
     .req_valid       (p4_req_valid),
-    .req_ready       (p4_req_ready),
+    .req_ready       (partition_req_ready[4]),
     .req_data        (p4_req_data),
-    .rsp_valid       (p4_rsp_valid),
-    .rsp_ready       (p4_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[4]),
+    .rsp_ready       (partition_rsp_ready[4]),
     .rsp_data        (p4_rsp_data),
     .miss_valid      (miss_valid[4]),
     .miss_ready      (miss_ready[4]),
@@ -343,10 +375,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[2]),
     .req_valid       (p5_req_valid),
-    .req_ready       (p5_req_ready),
+    .req_ready       (partition_req_ready[5]),
     .req_data        (p5_req_data),
-    .rsp_valid       (p5_rsp_valid),
-    .rsp_ready       (p5_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[5]),
+    .rsp_ready       (partition_rsp_ready[5]),
     .rsp_data        (p5_rsp_data),
     .miss_valid      (miss_valid[5]),
     .miss_ready      (miss_ready[5]),
@@ -372,10 +404,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[3]),
     .req_valid       (p6_req_valid),
-    .req_ready       (p6_req_ready),
+    .req_ready       (partition_req_ready[6]),
     .req_data        (p6_req_data),
-    .rsp_valid       (p6_rsp_valid),
-    .rsp_ready       (p6_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[6]),
+    .rsp_ready       (partition_rsp_ready[6]),
     .rsp_data        (p6_rsp_data),
     .miss_valid      (miss_valid[6]),
     .miss_ready      (miss_ready[6]),
@@ -401,10 +433,10 @@ module khamsin_tbu (
     .clk             (clk),
     .rst_n           (port_reset_n[3]),
     .req_valid       (p7_req_valid),
-    .req_ready       (p7_req_ready),
+    .req_ready       (partition_req_ready[7]),
     .req_data        (p7_req_data),
-    .rsp_valid       (p7_rsp_valid),
-    .rsp_ready       (p7_rsp_ready),
+    .rsp_valid       (partition_rsp_valid[7]),
+    .rsp_ready       (partition_rsp_ready[7]),
     .rsp_data        (p7_rsp_data),
     .miss_valid      (miss_valid[7]),
     .miss_ready      (miss_ready[7]),
