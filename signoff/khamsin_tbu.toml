@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL declares the ports and ties scan_out low"
 
+# Activity of the steady window of the power-virus run
+[power]
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
+
 # Reserved bits of the walker port (interface specification, "Walker port")
 [[allow]]
 what = "constant_output"

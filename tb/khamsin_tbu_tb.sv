@@ -225,6 +225,8 @@ module khamsin_tbu_tb;
   longint window_bubbles = 0;
   longint window_misses = 0;
   longint window_latency = 0;
+  real    window_start_ns = 0.0;
+  real    window_end_ns = 0.0;
 
   // Flags shared with forked threads, which copy automatic variables
   bit writing = 0;
@@ -357,6 +359,14 @@ module khamsin_tbu_tb;
     string message;
     int delay;
     cycle++;
+
+    // Record the window's edges for the power window
+    if (window_open && cycle == window_start) begin
+      window_start_ns = $realtime;
+    end
+    if (window_open && cycle == window_end) begin
+      window_end_ns = $realtime;
+    end
 
     // Ports and walker stop as soon as rst_n falls. After the rise no transfer
     // may happen before the edge at which the domain leaves reset.
@@ -1097,6 +1107,8 @@ module khamsin_tbu_tb;
     glookups = real'(window_responses) / window_ns;
     $display("window of %0d cycles: %0d responses, %0d empty port cycles, %0d walked answers, %0d table writes",
              window_end - window_start, window_responses, window_bubbles, window_misses, writes);
+    $display("FIGURE virus_window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE virus_window_end_ns %0.1f", window_end_ns);
     $display("FIGURE glookups_per_s %0.3f", glookups);
     $display("FIGURE hit_latency_cycles %0d", window_latency);
     if (window_bubbles != 0) begin
