@@ -91,22 +91,11 @@ Each DMA port must keep these rules:
 * It resets its record of outstanding requests with the block's ``rst_n``, because requests
   in flight at that reset are never answered.
 
-The DMA ports follow ``rst_n`` with a fixed delay, in rising ``clk`` edges:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Event
-     - Edge, counted from the change of ``rst_n``
-   * - ``pN_req_ready`` and ``pN_rsp_valid`` fall
-     - third after the fall
-   * - first request accepted
-     - sixth after the rise
-
-A request accepted up to the edge at which ``pN_req_ready`` falls is lost with the reset and
-never answered. ``walk_req_valid`` and ``walk_fill_ready`` fall as soon as ``rst_n`` falls,
-and ``ring_in_ready`` and ``ring_out_valid`` as soon as ``ring_rst_n`` falls, without waiting
-for a clock edge.
+``pN_req_ready`` and ``pN_rsp_valid`` fall as soon as ``rst_n`` falls, without waiting for a
+clock edge, so no port accepts a request or hands over a response while ``rst_n`` is low.
+``walk_req_valid`` and ``walk_fill_ready`` fall with them, and ``ring_in_ready`` and
+``ring_out_valid`` fall as soon as ``ring_rst_n`` falls. After ``rst_n`` rises, the first
+request is accepted at the sixth rising ``clk`` edge.
 
 Register ring
 -------------

@@ -57,15 +57,15 @@ Reset of the clk domain alone
   of the ring crossing. The TLB valid bits, the PLRU state, the miss queue, the output
   buffer, the drain marks and the context table are cleared, so every context is disabled
   until it is written again. The contents of the tag, data and table macros are kept.
-  Requests accepted before the reset are never answered. While ``rst_n`` is low and until
-  the domain has left reset, ``walk_req_valid`` and ``walk_fill_ready`` are 0. The
-  partitions take their synchronous reset from a register of the top, so
-  ``pN_req_ready`` and ``pN_rsp_valid`` fall at the third rising edge of ``clk`` after
-  ``rst_n`` falls, and a request taken up to that edge is lost with the reset. The walker must reset its channel state with ``rst_n``: it
-  discards every walk that it accepted and every invalidation that is not acknowledged. A
-  fill that is still presented after the reset is accepted and dropped unless it matches a
-  waiting entry by port, slot, page and context. The ring node answers every command that
-  needs the ``clk`` domain with the status ``busy`` while that domain is in reset.
+  Requests accepted before the reset are never answered. ``pN_req_ready``,
+  ``pN_rsp_valid``, ``walk_req_valid`` and ``walk_fill_ready`` fall as soon as ``rst_n``
+  falls, without waiting for a clock edge, and stay at 0 until the domain has left reset.
+  No request is accepted and no response is transferred in that time. The walker must
+  reset its channel state with ``rst_n``: it discards every walk that it accepted and every
+  invalidation that is not acknowledged. A fill that is still presented after the reset is
+  accepted and dropped unless it matches a waiting entry by port, slot, page and context.
+  The ring node answers every command that needs the ``clk`` domain with the status
+  ``busy`` while that domain is in reset.
 
 Reset of the ring_clk domain alone
   The ring node, its registers and the ``ring_clk`` side of the crossing are reset, and

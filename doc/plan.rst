@@ -137,25 +137,32 @@ The synchronized ``clk`` reset is registered once for the hub and once in each c
 The column node's register resets the node itself and drives the ``rst_n`` pins of its two
 partitions. The partition registers that pin once more (``reset_n``) before it fans out,
 because the pin arrives 470 ps into the cycle and reached the miss queue's slot allocation
-through eleven cells. The resulting delays at the DMA ports are these:
+through eleven cells. A partition's own outputs therefore reach their reset values only at
+the third rising ``clk`` edge after ``rst_n`` falls.
+
+The DMA handshake (``pN_req_ready``, ``pN_rsp_valid``), the walker handshake
+(``walk_req_valid``, ``walk_fill_ready``) and the ring handshake (``ring_in_ready``,
+``ring_out_valid``) are ANDed with the synchronizer outputs, so they close as soon as their
+reset is asserted, without waiting for a clock edge. The ``rsp_ready`` pin of each partition
+is ANDed with ``clk_reset_n`` too, so that a partition never pops a response that its port
+does not show. ``clk_reset_n`` comes from the second flop of ``u_clk_reset_sync`` and drives
+31 loads: the hub and column reset registers, two walker gates and 24 DMA gates. The gated
+ports and ``rsp_ready`` pins are timed from that flop against the budgets of their ports.
+
+At the release the gates open at the second edge, while the partitions are still in reset
+and their ``req_ready`` register is 0, so the partitions set the release timing:
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Rising ``clk`` edge, counted from the change of ``rst_n``
-   * - ``pN_req_ready`` and ``pN_rsp_valid`` fall
-     - third after the fall (column register, partition register, output registers)
+     - Rising ``clk`` edge, counted from the rise of ``rst_n``
+   * - ``clk_reset_n`` rises
+     - second (two synchronizer flops)
    * - ``pN_req_ready`` rises
-     - fifth after the rise (two synchronizer flops, column register, partition register,
-       ``req_ready`` register)
+     - fifth (column register, partition register, ``req_ready`` register)
    * - first request accepted
-     - sixth after the rise
-
-A request taken up to the edge at which ``pN_req_ready`` falls is lost with the reset. The
-walker handshake (``walk_req_valid``, ``walk_fill_ready``) and the ring handshake
-(``ring_in_ready``, ``ring_out_valid``) are ANDed with the synchronizer outputs, so they close
-as soon as their reset is asserted, without waiting for a clock edge.
+     - sixth
 
 Partition pipeline
 ------------------
@@ -880,8 +887,11 @@ its M6 pins, for the copy whose landings are sparsest. A project script adds eac
 drop to the top's at its pins and reports every partition. Hot spots are cleared in the grid
 and the clock tree, never by changing the activity.
 
-The virus load comes from the testbenches' virus runs. All eight ports hit every cycle with
-toggling addresses, every macro reads every cycle and table writes stream in from the ring.
+The virus load comes from the steady window of the testbenches' virus runs. Each run prints
+the window's bounds (``FIGURE virus_window_start_ns`` and ``virus_window_end_ns``), and the
+power analysis of its level takes the activity between them alone, leaving out reset, warm-up,
+ramp and drain. In that window all eight ports hit every cycle with toggling addresses, every
+macro reads every cycle and table writes stream in from the ring.
 The macros' power is taken as 4.0 mW for each 64x256 SRAM and 1.5 mW for each register file,
 so 2 x 4.0 + 3 x 1.5 = 12.5 mW a partition and 100 mW for all eight. These figures are
 estimates, and so is every drop built on them.
@@ -957,8 +967,10 @@ request, fault record and completion pulse is checked against it. A run is selec
        ``bist``, ``random`` (seeds 1 to 3)
 
 The ``virus`` run of each bench is the sustained workload. It prints ``FIGURE
-glookups_per_s`` over a steady window and ``FIGURE hit_latency_cycles``, and it gives the
-activity for power. Each reset run ends with an access in the first cycle after the reset.
+glookups_per_s`` over a steady window and ``FIGURE hit_latency_cycles``, and that window gives
+the activity for power. Each reset run ends with an access in the first cycle after the reset.
+The top's ``reset`` run also drops ``rst_n`` at five phases of ``clk`` with every port busy in
+both directions, and fails on any transfer before the first acceptance after the release.
 The Design review gives the run that covers each of its findings.
 
 Two Murphi models are run by ``make model``, outside CI. One checks the walker channel and
