@@ -36,7 +36,7 @@
       "+test=fill",
       "+test=invalidate",
       "+test=drain",
-      "+test=queue_full",
+      "+test=queue_full,walk_order",
       "+test=fault_storm",
       "+test=faults",
       "+test=reset",

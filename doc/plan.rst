@@ -942,7 +942,8 @@ Verification
 The interface specification and a SystemVerilog reference model come before the RTL. The
 model is a package that both testbenches use as their scoreboard, so every response, walk
 request, fault record and completion pulse is checked against it. A run is selected with
-``+test=NAME``.
+``+test=NAME``. Sign-off allows twelve runs for each bench, so a run can also name several
+tests separated by commas, which then run in turn in one simulation.
 
 .. list-table::
    :header-rows: 1
@@ -950,8 +951,8 @@ request, fault record and completion pulse is checked against it. A run is selec
    * - Testbench
      - Runs
    * - ``tbu_port_tb``
-     - ``virus``, ``fill``, ``invalidate``, ``drain``, ``queue_full``, ``fault_storm``,
-       ``faults``, ``reset``, ``bist``, ``case_a``, ``case_b``, ``random``
+     - ``virus``, ``fill``, ``invalidate``, ``drain``, ``queue_full,walk_order``,
+       ``fault_storm``, ``faults``, ``reset``, ``bist``, ``case_a``, ``case_b``, ``random``
    * - ``khamsin_tbu_tb``
      - ``virus``, ``walks``, ``drain``, ``faults``, ``ring``, ``reset``, ``ring_reset``,
        ``bist``, ``random`` (seeds 1 to 3)

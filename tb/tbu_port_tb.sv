@@ -34,6 +34,7 @@ module tbu_port_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_EVERY = 3;
 
   real period_ns;
   string test_name;
@@ -129,6 +130,7 @@ module tbu_port_tb;
   int fault_percent;
   int miss_mode;
   int miss_percent;
+  int miss_period;
 
   bit rsp_waiting;
   bit [55:0] rsp_last;
@@ -161,6 +163,7 @@ module tbu_port_tb;
   longint walk_edge[32];
   longint walk_fill_edge[32];
   bit [41:0] walk_page[32];
+  bit [41:0] walk_sequence[$];
 
   // Random numbers (own generator, so runs repeat on any simulator)
   bit [63:0] random_state;
@@ -319,6 +322,7 @@ module tbu_port_tb;
       walk_edge[miss_data[46:42]] = cycle;
       walk_fill_edge[miss_data[46:42]] = -1;
       walk_page[miss_data[46:42]] = page;
+      walk_sequence.push_back(page);
       f.message = pages.fill_for(miss_data);
       if (chance(30)) f.message[2:0] = 3'(below(8));
       f.due = walker_hold || (hold_page_valid && hold_page == page) ? NEVER :
@@ -416,9 +420,10 @@ module tbu_port_tb;
     return 1;
   endfunction
 
-  function automatic bit ready_value(int mode, int percent);
+  function automatic bit ready_value(int mode, int percent, int period = 1);
     if (mode == READY_HIGH) return 1'b1;
     if (mode == READY_LOW) return 1'b0;
+    if (mode == READY_EVERY) return cycle % period == 0;
     return chance(percent);
   endfunction
 
@@ -469,7 +474,7 @@ module tbu_port_tb;
 
     rsp_ready <= ready_value(rsp_mode, rsp_percent);
     fault_ready <= ready_value(fault_mode, fault_percent);
-    miss_ready <= ready_value(miss_mode, miss_percent);
+    miss_ready <= ready_value(miss_mode, miss_percent, miss_period);
   endfunction
 
   always @(posedge clk) begin
@@ -608,11 +613,27 @@ module tbu_port_tb;
     miss_mode = READY_HIGH;
   endfunction
 
+  // Seed the generator from the seed and the test's name
+  function automatic void reseed(string name);
+    bit [63:0] seed64 = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(name.len());
+    foreach (name[i]) seed64 = (seed64 << 5) ^ (seed64 >> 59) ^ 64'(name[i]);
+    random_state = seed64 == 0 ? 64'd1 : seed64;
+  endfunction
+
+  // Drain with every ready high
+  task automatic settle(string what);
+    all_ready();
+    walker_hold = 0;
+    release_walks();
+    wait_quiet(what, 40000);
+  endtask
+
   `include "tbu_port_tests.svh"
 
   // Run
   initial begin
-    bit [63:0] seed64;
+    int name_start;
+    string name;
     cycle = 0;
     started = 0;
     in_reset = 0;
@@ -641,6 +662,7 @@ module tbu_port_tb;
     fault_percent = 100;
     miss_mode = READY_HIGH;
     miss_percent = 100;
+    miss_period = 1;
     rsp_waiting = 0;
     miss_waiting = 0;
     fault_waiting = 0;
@@ -667,9 +689,6 @@ module tbu_port_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    seed64 = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(test_name.len());
-    foreach (test_name[i]) seed64 = (seed64 << 5) ^ (seed64 >> 59) ^ 64'(test_name[i]);
-    random_state = seed64 == 0 ? 64'd1 : seed64;
 
     model = new("tbu_port", MISS_DEPTH);
     if (!$value$plusargs("verbose=%d", model.verbose)) model.verbose = 0;
@@ -694,13 +713,22 @@ module tbu_port_tb;
     rst_n = 1'b1;
     tick(4);
 
-    run_test(test_name);
+    // Run each test of a comma-separated list in turn
+    // Sign-off allows twelve bench runs, so one run can hold several tests.
+    // Each test is seeded from its own name, as if it ran alone.
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        name = test_name.substr(name_start, i - 1);
+        if (name_start > 0) settle({"before ", name});
+        $display("tbu_port_tb: running %s at cycle %0d", name, cycle);
+        reseed(name);
+        run_test(name);
+        name_start = i + 1;
+      end
+    end
 
-    // Drain with every ready high
-    all_ready();
-    walker_hold = 0;
-    release_walks();
-    wait_quiet("end of test", 40000);
+    settle("end of test");
     tick(30);
     model.final_check(cycle);
     model.summary();

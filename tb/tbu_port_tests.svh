@@ -780,6 +780,99 @@
     check(low_while_full > 0, "queue: req_ready never fell with the queue filling");
   endtask
 
+  // Walk order under a slow walker
+  // Walks leave oldest first, so a miss waits for at most MISS_DEPTH - 1 older
+  // walks and its own, one for each cycle of miss_ready. ANSWER_CYCLES covers
+  // the rest: the request's way to P4, the fill and the replay.
+  localparam int STREAM_CYCLES = 4000;
+  localparam int ANSWER_CYCLES = 24;
+  localparam int WALK_PERIODS[3] = '{8, 16, 32};
+
+  task automatic test_walk_order();
+    int next_page = 0;
+
+    setup_contexts(2, "walk order tables");
+    foreach (WALK_PERIODS[p]) begin
+      int period = WALK_PERIODS[p];
+      int bound = MISS_DEPTH * period + ANSWER_CYCLES;
+      int first_page = next_page;
+      int first_walk = walk_sequence.size();
+      longint stop = cycle + STREAM_CYCLES;
+      tb_request stream[$];
+      longint worst = 0;
+      int late = 0;
+      int unanswered = 0;
+      int overtaken = 0;
+      int first_overtaken = -1;
+      int youngest = -1;
+      int deepest = 0;
+      int waited = 0;
+      int walks;
+
+      $display("walk order: miss_ready one cycle in %0d, reads of new pages for %0d cycles", period, STREAM_CYCLES);
+      all_ready();
+      miss_mode = READY_EVERY;
+      miss_period = period;
+      walk_delay_min = 0;
+      walk_delay_max = 0;
+
+      // Present a read of a new page whenever the port can take one
+      while (cycle < stop) begin
+        int taken;
+        if (req_queue.size() == 0) begin
+          stream.push_back(send(page_va({4'h5, 32'(next_page)}), 6'd1, 2'(ACCESS_READ), 1'b1));
+          next_page++;
+        end
+        tick();
+        taken = stream.size() - req_queue.size() - int'(req_presented);
+        if (taken - (walk_sequence.size() - first_walk) > deepest) deepest = taken - (walk_sequence.size() - first_walk);
+      end
+
+      // Let the queue empty with the walker still slow
+      while (model.outstanding_requests() > 0 && waited < 4 * bound) begin
+        tick();
+        waited++;
+      end
+
+      // Answer time of every request
+      foreach (stream[i]) begin
+        if (stream[i].answered < 0) begin
+          unanswered++;
+        end else begin
+          longint latency = stream[i].answered - stream[i].sent;
+          if (latency > worst) worst = latency;
+          if (latency > bound) late++;
+          check(walked_of(stream[i]) && fault_of(stream[i]) == 4'(FAULT_NONE),
+                $sformatf("walk order: read of a new page answered with %s", response_text(stream[i].response)));
+        end
+      end
+
+      // Walks leave in the order of their requests
+      walks = walk_sequence.size() - first_walk;
+      for (int i = first_walk; i < walk_sequence.size(); i++) begin
+        int index = int'(walk_sequence[i][31:0]) - first_page;
+        if (index < youngest) begin
+          overtaken++;
+          if (first_overtaken < 0) first_overtaken = i - first_walk;
+        end else begin
+          youngest = index;
+        end
+      end
+
+      $display("walk order: period %0d: %0d requests, %0d walks, at most %0d waiting, worst answer %0d cycles (bound %0d)",
+               period, stream.size(), walks, deepest, worst, bound);
+      $display("walk order: period %0d: %0d answers late, %0d unanswered, %0d walks behind a younger one (first at walk %0d)",
+               period, late, unanswered, overtaken, first_overtaken);
+      check(stream.size() >= STREAM_CYCLES / period, $sformatf("walk order: only %0d requests taken", stream.size()));
+      check(deepest > MISS_DEPTH - RESERVE, $sformatf("walk order: at most %0d requests waited for walks", deepest));
+      check(walks == stream.size(), $sformatf("walk order: %0d walks for %0d requests", walks, stream.size()));
+      check(unanswered == 0, $sformatf("walk order: %0d requests unanswered %0d cycles after the stream", unanswered, waited));
+      check(late == 0, $sformatf("walk order: %0d answers later than %0d cycles, the worst after %0d", late, bound, worst));
+      check(overtaken == 0, $sformatf("walk order: %0d walks left after a younger request's walk", overtaken));
+      settle("walk order");
+    end
+  endtask
+
   // Fault records with fault_ready held low
   task automatic test_fault_storm();
     bit [35:0] vpns[$];
@@ -1379,6 +1472,7 @@
       "invalidate": test_invalidate();
       "drain": test_drain();
       "queue_full": test_queue_full();
+      "walk_order": test_walk_order();
       "fault_storm": test_fault_storm();
       "faults": test_faults();
       "reset": test_reset();
