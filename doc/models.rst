@@ -111,8 +111,10 @@ the registers of ``tbu_port`` that the ordering rules depend on:
   counter, with a response's credit returned one cycle late and a miss's credit at once;
 * P1 to P4 and the output buffer, each lookup with its epoch;
 * the valid and ctx flops, tag and data rows of one set;
-* the miss queue with owners, joined entries, stale walks and the install bit of an owner,
-  and the walk request register (a walk counts as sent once it is loaded there);
+* the miss queue with owners, joined entries, stale walks, the install bit of an owner and
+  the order in which the entries were allocated, and the walk request register, which takes
+  the oldest owner that has not sent its walk (a walk counts as sent once it is loaded
+  there);
 * the page invalidation register, which holds a page invalidation for its slot;
 * the FIFO of drain marks with its recorded and drained bits, the open and oldest epochs.
 
@@ -184,6 +186,8 @@ Properties:
 * a fill that reaches its write slot is installed unless an invalidation of that cycle
   covers it;
 * a joined miss takes only the fill of its own page and ctx;
+* whenever owners wait to send their walks, one of them is older than all the others, so
+  the walk request register always has a walk to load;
 * ``dn_ready`` never falls, the page invalidation always gets the slot after its ``dn``
   cycle, and the skid, output buffer and miss queue never overflow;
 * no deadlock, and (``pp_liveness``) from every state every request can be answered and
@@ -191,10 +195,10 @@ Properties:
 
 Covers check that the runs reach: a hit on an entry that an invalidation not yet recorded
 covers, a translation taken away before its replay, the fill of a stale walk, a miss that
-takes the fill of its cycle, a miss that joins a walk, a fill that overwrites its own page, a
-fill that replaces a victim, a mark recorded ahead of an older mark, an install held back by
-a page invalidation, a scope clear in a write slot, and an ``invalidate_done`` while later
-lookups are still in flight.
+takes the fill of its cycle, a miss that joins a walk, a younger owner that waits for an
+older owner's walk, a fill that overwrites its own page, a fill that replaces a victim, a
+mark recorded ahead of an older mark, an install held back by a page invalidation, a scope
+clear in a write slot, and an ``invalidate_done`` while later lookups are still in flight.
 
 The model leaves out rights, faults, walk faults, the context table, BIST, reset, the fault
 path, other sets and the PLRU state (the victim is free). ``req_ready`` uses the exact form,
@@ -208,10 +212,10 @@ Results
 -------
 
 Run of ``model/murphi/run_models.sh`` on 2 threads, Rumur v2025.02.02, on the partition RTL
-with the corrected valid-flop rule (about 11 minutes in all, of which about 100 s go to
-translating and compiling the verifiers). The script ended with "every variant gave the
-expected result". State counts of failing runs change slightly from run to run, because
-two threads search.
+with the corrected valid-flop rule and the oldest-first walk pick (about 11 minutes in all, of
+which about 100 s go to translating and compiling the verifiers). The script ended with
+"every variant gave the expected result". State counts of failing runs change from run to
+run, because two threads search.
 
 .. list-table::
    :header-rows: 1
@@ -225,77 +229,77 @@ two threads search.
      - ``INV_LIMIT`` 2
      - pass
      - 16,744,396
-     - 147 s
+     - 134 s
    * - ``wc_liveness``
      - ``INV_LIMIT`` 1, liveness
      - pass
      - 3,041,646
-     - 68 s
+     - 65 s
    * - ``wc_port1_stuck``
      - as ``wc_liveness``, ``CREDITS`` 2, port 1 never takes a response
      - pass
      - 6,099,954
-     - 73 s
+     - 66 s
    * - ``wc_naive_no_spare``
      - ``INV_LIMIT`` 2, ``SPARE_PLACES`` 0
      - fails as expected: ``dn_ready`` falls
-     - 14,296
-     - 1 s
+     - 83,497
+     - 0 s
    * - ``wc_port1_stuck_naive_no_spare``
      - as ``wc_port1_stuck``, ``SPARE_PLACES`` 0
      - fails as expected: deadlock
-     - 1,414,335
-     - 11 s
+     - 676,001
+     - 4 s
    * - ``wc_naive_no_stale``
      - walks are never marked stale
      - fails as expected: acknowledgment with a freed translation in flight
-     - 203,362
-     - 1 s
+     - 14,738
+     - 0 s
    * - ``pp_safety``
      - pipeline as built
      - pass
-     - 3,154,447
-     - 33 s
+     - 3,273,771
+     - 34 s
    * - ``pp_liveness``
      - as built, liveness
      - pass
-     - 3,154,447
-     - 170 s
+     - 3,273,771
+     - 169 s
    * - ``pp_two_invalidations``
      - ``INV_LIMIT`` 2, ``REMAPS`` 2, ``TABLE_WRITES`` 0, ``WAYS`` 1
      - pass
-     - 4,870,884
-     - 46 s
+     - 5,278,852
+     - 51 s
    * - ``pp_naive_clear_by_old_context``
      - a clear in a write slot compares the way's old context
      - fails as expected: answer after ``invalidate_done``
-     - 569,164
-     - 4 s
+     - 568,621
+     - 5 s
    * - ``pp_naive_take_away``
      - an invalidation leaves returned translations in place
      - fails as expected: answer after ``invalidate_done``
-     - 281,474
+     - 282,516
      - 2 s
    * - ``pp_naive_epochs``
      - marks count every leaving lookup
      - fails as expected: done pulse with an older lookup unanswered
-     - 11,529
+     - 21,268
      - 0 s
    * - ``pp_naive_own_epoch``
      - a mark drains when its own epoch is empty
      - fails as expected: done pulse with an older lookup unanswered
-     - 261,510
+     - 249,151
      - 2 s
    * - ``pp_naive_forward``
      - no fill forwarding into the P4 join compare
      - fails as expected: joined miss takes another page's fill
-     - 145,801
+     - 125,384
      - 1 s
    * - ``pp_naive_hold_installs``
      - installs are never held back for an invalidation
      - fails as expected: answer after ``invalidate_done``
-     - 325,871
-     - 2 s
+     - 352,344
+     - 3 s
 
 Before the valid-flop rule was corrected, ``pp_safety`` failed with a lost install (449,911
 states) and, without the install property, with an answer after ``invalidate_done`` (775,495

@@ -252,8 +252,9 @@ Memories
      - 64 x 7 = 448
    * - miss queue
      - flops
-     - request (66), translation and walk fault (41), state and link (12)
-     - MISS_DEPTH x 119
+     - request (66), translation and walk fault (41), state and link (12), and the age
+       matrix
+     - MISS_DEPTH x 119 + MISS_DEPTH x (MISS_DEPTH - 1) / 2
    * - output buffer
      - flops
      - response and its epoch
@@ -353,9 +354,17 @@ walk request is sent. Otherwise its entry owns a new walk, and the entry's index
 ``slot`` of the walk request. The key is compared in P3 and registered for P4, and the entry
 allocated at the same edge is compared directly.
 
-The lowest owner that has not sent its walk is loaded into the walk request register, and a
-walk counts as sent from that edge. Each entry with a translation replays through P1 to P4
-with it, holding a credit like any lookup, and is freed when its replay is granted.
+Walks are sent oldest first. An age matrix with one flop for each pair of entries orders the
+entries by allocation, and the oldest owner that has not sent its walk is loaded into the walk
+request register. A walk counts as sent from that edge. An owner that walks again after an
+invalidation keeps its place in the order. Without invalidations the walks therefore leave in
+the order of their misses, and the walk of a new miss waits behind at most MISS_DEPTH - 1
+others, however slowly the walker takes them. The matrix makes the free entry that the next
+miss will take the youngest in every cycle, so its update does not wait for the P4 decision.
+The pick itself is an AND-OR over the matrix, no deeper than a lowest-index pick.
+
+Each entry with a translation replays through P1 to P4 with it, holding a credit like any
+lookup, and is freed when its replay is granted.
 
 An invalidation acts on the queue when it takes effect:
 

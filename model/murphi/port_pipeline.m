@@ -125,8 +125,11 @@ var
   way_page : array[Way] of Page;
   way_version : array[Way] of Version;
 
-  -- miss queue and walk request register
+  -- miss queue, its age order and the walk request register
+  -- older[s][t] holds when entry t was allocated before entry s; it is
+  -- cleared for a free entry, so that states do not differ by a free entry's age.
   entries : array[Slot] of Entry;
+  older : array[Slot] of array[Slot] of boolean;
   miss_valid : boolean;
   miss_slot : Slot;
 
@@ -248,6 +251,10 @@ procedure free_entry(s : Slot);
 begin
   undefine entries[s];
   entries[s].state := Free;
+  for t : Slot do
+    older[s][t] := false;
+    older[t][s] := false;
+  end;
 end;
 
 procedure make_owner(s : Slot);
@@ -376,6 +383,11 @@ begin
   for n : Slot do
     if !placed & entries[n].state = Free then
       placed := true;
+      for t : Slot do
+        if t != n then
+          older[n][t] := entries[t].state != Free;
+        end;
+      end;
       undefine entries[n];
       entries[n].page := o.page;
       entries[n].ctx := o.ctx;
@@ -807,14 +819,29 @@ begin
   -- Arbitrate the slot of the next cycle
   arbitrate();
 
-  -- Walk request register: sent when loaded, owned by the walker when taken
+  -- Walk request register: the oldest unsent owner, sent when loaded, owned by the walker when taken
   walk_pick := false;
   for s : Slot do
     if !walk_pick & before[s].state = Owner then
       if !before[s].sent then
-        walk_pick := true;
-        pick := s;
+        found := false;
+        for t : Slot do
+          if older[s][t] & before[t].state = Owner then
+            if !before[t].sent then found := true; end;
+          end;
+        end;
+        if found then
+          cover "a younger owner waits for an older owner's walk" true;
+        else
+          walk_pick := true;
+          pick := s;
+        end;
       end;
+    end;
+  end;
+  for s : Slot do
+    if before[s].state = Owner then
+      assert walk_pick | before[s].sent "an unsent owner with no oldest unsent owner";
     end;
   end;
   if miss_valid & miss_ready then

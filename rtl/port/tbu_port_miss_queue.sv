@@ -87,6 +87,7 @@ module tbu_port_miss_queue #(
   logic [4:0]           walk_index;
   logic                 walk_any;
   logic                 walk_load;
+  logic [N-1:0][N-1:0]  older;
 
   // Allocation
   logic [N-1:0]         valid_next;
@@ -192,15 +193,44 @@ module tbu_port_miss_queue #(
     end
   end
 
-  // Pick the next walk to send
+  // Order the entries by allocation
+  // older[i] marks the entries allocated before entry i, from one flop for
+  // each pair. The free entry that the next miss takes is made the youngest
+  // in every cycle, whether a miss comes or not, so the update does not wait
+  // for the P4 decision. The flops need no reset, because only allocated
+  // entries request walks, and a pair is ordered at its later allocation.
+  for (genvar i = 0; i < N; i++) begin : g_age
+    for (genvar j = i + 1; j < N; j++) begin : g_pair
+      logic first;
+
+      always_ff @(posedge clk) begin
+        if (alloc_slot[i] || alloc_slot[j]) begin
+          first <= alloc_slot[j];
+        end
+      end
+
+      assign older[j][i] = first;
+      assign older[i][j] = ~first;
+    end
+
+    assign older[i][i] = 1'b0;
+  end
+
+  // Pick the oldest owner that has not sent its walk
   assign walk_request = valid & waiting & owner & ~sent;
 
-  tbu_port_pick #(.WIDTH(N)) u_walk_pick (
-    .request (walk_request),
-    .grant   (walk_select),
-    .index   (walk_index),
-    .any     (walk_any)
-  );
+  for (genvar i = 0; i < N; i++) begin : g_walk_pick
+    assign walk_select[i] = walk_request[i] & ~|(walk_request & older[i]);
+  end
+
+  assign walk_any = |walk_request;
+
+  always_comb begin
+    walk_index = '0;
+    for (int i = 0; i < N; i++) begin
+      walk_index = walk_index | ({5{walk_select[i]}} & 5'(i));
+    end
+  end
 
   assign walk_load = walk_any & (~miss_valid | miss_ready);
 
