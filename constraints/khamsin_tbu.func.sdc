@@ -87,6 +87,16 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# Reset gates of the DMA handshakes. The synchronizer output falls through
+# the flop's asynchronous clear, timed from rst_n above. It rises while
+# every partition still holds req_ready and rsp_valid at 0 (two more reset
+# registers lie behind it), so its rise never reaches a DMA port. The top
+# testbench's reset runs check at every edge that req_ready and rsp_valid
+# stay 0 until the fifth edge after rst_n rises, three edges after the
+# synchronizer opens the gates.
+set_false_path -from [get_cells {u_clk_reset_sync.reset_stage2*}] \
+  -to [get_ports {p*_req_ready p*_rsp_valid}]
+
 # Ring crossings. Commands and results cross as held data qualified by a
 # synchronized request, so every path between the two clocks is bounded to one
 # clk period in each direction instead of being timed as synchronous.

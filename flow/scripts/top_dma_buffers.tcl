@@ -19,6 +19,7 @@ proc buffer_dma_nets {cell} {
   set dbu [$block getDbUnitsPerMicron]
   set buffered 0
   set resized 0
+  set gates 0
   foreach net [dma_bus_nets] {
     set pin ""
     set other ""
@@ -26,7 +27,27 @@ proc buffer_dma_nets {cell} {
       if {[dma_pin_end $iterm]} { set pin $iterm } else { set other $iterm }
     }
     set inst [$pin getInst]
-    if {![[$inst getMaster] isBlock]} continue
+    if {[string match dma_pin_buffer* [$inst getName]]} continue
+    if {![[$inst getMaster] isBlock] && [$pin isOutputSignal]} {
+      # A reset gate drives the long wire itself: give it the largest
+      # drive of its function
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*?)x[0-9a-z]+_ASAP7_75t_(L|R|SL)$} $master -> function vt]} continue
+      set best ""
+      set best_area [get_property [lindex [get_lib_cells */$master] 0] area]
+      foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+        set candidate [get_property $cell name]
+        if {[string match *xp* $candidate] || [string match *x1p* $candidate]} continue
+        if {[get_property $cell area] <= $best_area} continue
+        set best $candidate
+        set best_area [get_property $cell area]
+      }
+      if {$best ne ""} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+        incr gates
+      }
+      continue
+    }
     if {[$pin isOutputSignal]} {
       set box [$pin getBBox]
       set part [$inst getBBox]
@@ -63,5 +84,5 @@ proc buffer_dma_nets {cell} {
       incr resized
     }
   }
-  puts "top_dma_buffers: $buffered partition outputs buffered at the pin, $resized input port buffers upsized to BUFx6f"
+  puts "top_dma_buffers: $buffered partition outputs buffered at the pin, $resized input port buffers upsized to BUFx6f, $gates reset gates upsized"
 }

@@ -14,16 +14,38 @@
 
 set dma_gcell 570
 
-# The pin end of a DMA bus net: a partition pin, or the pin-side buffer
-# that drives the net from a partition's output
+# The partition pin behind a DMA reset gate, or "" if the cell is none. The
+# top closes each partition's req_ready, rsp_valid and rsp_ready with the
+# clk reset, so a gate stands between those pins and their DMA bus nets.
+proc dma_reset_gate {inst} {
+  if {[[$inst getMaster] isBlock]} { return "" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { return "" }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || ![[[$other getInst] getMaster] isBlock]} continue
+      if {[regexp {^(req_ready|rsp_valid|rsp_ready)$} [[$other getMTerm] getName]]} { return $other }
+    }
+  }
+  return ""
+}
+
+# The pin end of a DMA bus net: a partition pin, the pin-side buffer that
+# drives the net from a partition's output, or a reset gate
 proc dma_pin_end {iterm} {
   set inst [$iterm getInst]
-  return [expr {[[$inst getMaster] isBlock] || [string match dma_pin_buffer* [$inst getName]]}]
+  if {[[$inst getMaster] isBlock] || [string match dma_pin_buffer* [$inst getName]]} { return 1 }
+  return [expr {[dma_reset_gate $inst] ne ""}]
 }
 
 # The DMA bus nets: for each p<N>_req_* and p<N>_rsp_* port, the net between
-# its port buffer and its partition pin (or pin-side buffer), as a list of
-# dbNet
+# its port buffer and its partition pin (or pin-side buffer or reset gate),
+# as a list of dbNet
 proc dma_bus_nets {} {
   set block [ord::get_db_block]
   set nets {}

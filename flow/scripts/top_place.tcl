@@ -268,7 +268,9 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[$block findBTerm test_mode]
 
 # Keep the DMA buses whole from their port buffers: each runs straight down
 # on M7 over a partition to its partition pin, where no repeater can stand
+source [file dirname [info script]]/top_dma_guides.tcl
 set buses 0
+set reset_gates [dict create]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^p\d_(req|rsp)_} [$bterm getName]]} continue
@@ -290,8 +292,16 @@ foreach bterm [$block getBTerms] {
     $far setDoNotTouch 1
     incr buses
   }
+  if {[llength $blocks] != 2} continue
+  foreach iterm [$far getITerms] {
+    set pin [dma_reset_gate [$iterm getInst]]
+    if {$pin eq ""} continue
+    $far setDoNotTouch 1
+    dict set reset_gates [$iterm getInst] $pin
+    incr buses
+  }
 }
-puts "top_place: $buses DMA bus nets kept whole behind their port buffers"
+puts "top_place: $buses DMA bus nets kept whole behind their port buffers, [dict size $reset_gates] of them through a reset gate"
 
 # Spread the cells. Timing-driven placement is left off: its buffering
 # stopped on a repeater of its own (RSZ-2008, wire step options empty).
@@ -368,6 +378,25 @@ foreach entry $port_buffers {
   $inst setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($top_y * $dbu)}]
 }
 puts "top_place: [llength $port_buffers] DMA port buffers moved under their pins"
+
+# Put each DMA reset gate in the channel in front of its partition pin, as
+# the global-route stage does with the pin-side buffers: the gate then
+# drives or takes the long wire over the partition, and the pin sees a
+# short one
+dict for {gate pin} $reset_gates {
+  set box [$pin getBBox]
+  set part [[$pin getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {([$box yMin] + [$box yMax]) / 2 > ([$part yMin] + [$part yMax]) / 2} {
+    set y [expr {[$part yMax] + round(0.5 * $dbu)}]
+  } else {
+    set y [expr {[$part yMin] - round(1.0 * $dbu)}]
+  }
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+}
+puts "top_place: [dict size $reset_gates] DMA reset gates moved in front of their partition pins"
 
 
 # Put each column's reset register between the rst_n pins of its partitions

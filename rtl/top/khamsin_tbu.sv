@@ -104,7 +104,6 @@ module khamsin_tbu (
   logic                 ring_out_pending;
   logic [7:0]           partition_req_ready;
   logic [7:0]           partition_rsp_valid;
-  logic [7:0]           partition_rsp_ready;
 
   logic [7:0]           miss_valid;
   logic [7:0]           miss_ready;
@@ -214,17 +213,6 @@ module khamsin_tbu (
   assign p6_rsp_valid = partition_rsp_valid[6] & clk_reset_n;
   assign p7_rsp_valid = partition_rsp_valid[7] & clk_reset_n;
 
-  // Gate rsp_ready into the partitions as well, so that no answer leaves a
-  // partition's buffer while its rsp_valid is held at 0
-  assign partition_rsp_ready[0] = p0_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[1] = p1_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[2] = p2_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[3] = p3_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[4] = p4_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[5] = p5_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[6] = p6_rsp_ready & clk_reset_n;
-  assign partition_rsp_ready[7] = p7_rsp_ready & clk_reset_n;
-
   // Partition 0
   tbu_port u_port0 (
     .clk             (clk),
@@ -233,7 +221,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[0]),
     .req_data        (p0_req_data),
     .rsp_valid       (partition_rsp_valid[0]),
-    .rsp_ready       (partition_rsp_ready[0]),
+    .rsp_ready       (p0_rsp_ready),
     .rsp_data        (p0_rsp_data),
     .miss_valid      (miss_valid[0]),
     .miss_ready      (miss_ready[0]),
@@ -262,7 +250,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[1]),
     .req_data        (p1_req_data),
     .rsp_valid       (partition_rsp_valid[1]),
-    .rsp_ready       (partition_rsp_ready[1]),
+    .rsp_ready       (p1_rsp_ready),
     .rsp_data        (p1_rsp_data),
     .miss_valid      (miss_valid[1]),
     .miss_ready      (miss_ready[1]),
@@ -291,7 +279,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[2]),
     .req_data        (p2_req_data),
     .rsp_valid       (partition_rsp_valid[2]),
-    .rsp_ready       (partition_rsp_ready[2]),
+    .rsp_ready       (p2_rsp_ready),
     .rsp_data        (p2_rsp_data),
     .miss_valid      (miss_valid[2]),
     .miss_ready      (miss_ready[2]),
@@ -320,7 +308,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[3]),
     .req_data        (p3_req_data),
     .rsp_valid       (partition_rsp_valid[3]),
-    .rsp_ready       (partition_rsp_ready[3]),
+    .rsp_ready       (p3_rsp_ready),
     .rsp_data        (p3_rsp_data),
     .miss_valid      (miss_valid[3]),
     .miss_ready      (miss_ready[3]),
@@ -349,7 +337,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[4]),
     .req_data        (p4_req_data),
     .rsp_valid       (partition_rsp_valid[4]),
-    .rsp_ready       (partition_rsp_ready[4]),
+    .rsp_ready       (p4_rsp_ready),
     .rsp_data        (p4_rsp_data),
     .miss_valid      (miss_valid[4]),
     .miss_ready      (miss_ready[4]),
@@ -378,7 +366,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[5]),
     .req_data        (p5_req_data),
     .rsp_valid       (partition_rsp_valid[5]),
-    .rsp_ready       (partition_rsp_ready[5]),
+    .rsp_ready       (p5_rsp_ready),
     .rsp_data        (p5_rsp_data),
     .miss_valid      (miss_valid[5]),
     .miss_ready      (miss_ready[5]),
@@ -407,7 +395,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[6]),
     .req_data        (p6_req_data),
     .rsp_valid       (partition_rsp_valid[6]),
-    .rsp_ready       (partition_rsp_ready[6]),
+    .rsp_ready       (p6_rsp_ready),
     .rsp_data        (p6_rsp_data),
     .miss_valid      (miss_valid[6]),
     .miss_ready      (miss_ready[6]),
@@ -436,7 +424,7 @@ module khamsin_tbu (
     .req_ready       (partition_req_ready[7]),
     .req_data        (p7_req_data),
     .rsp_valid       (partition_rsp_valid[7]),
-    .rsp_ready       (partition_rsp_ready[7]),
+    .rsp_ready       (p7_rsp_ready),
     .rsp_data        (p7_rsp_data),
     .miss_valid      (miss_valid[7]),
     .miss_ready      (miss_ready[7]),
