@@ -143,11 +143,16 @@ the third rising ``clk`` edge after ``rst_n`` falls.
 The DMA handshake (``pN_req_ready``, ``pN_rsp_valid``), the walker handshake
 (``walk_req_valid``, ``walk_fill_ready``) and the ring handshake (``ring_in_ready``,
 ``ring_out_valid``) are ANDed with the synchronizer outputs, so they close as soon as their
-reset is asserted, without waiting for a clock edge. The ``rsp_ready`` pin of each partition
-is ANDed with ``clk_reset_n`` too, so that a partition never pops a response that its port
-does not show. ``clk_reset_n`` comes from the second flop of ``u_clk_reset_sync`` and drives
-31 loads: the hub and column reset registers, two walker gates and 24 DMA gates. The gated
-ports and ``rsp_ready`` pins are timed from that flop against the budgets of their ports.
+reset is asserted, without waiting for a clock edge. ``pN_rsp_ready`` goes to its partition
+ungated. A partition may still pop responses in the two edges before its own reset acts, but
+those belong to requests accepted before the reset, which are never answered.
+``clk_reset_n`` comes from the second flop of ``u_clk_reset_sync`` and drives 23 loads: the
+hub and column reset registers, two walker gates and 16 DMA gates. Each DMA gate is placed in
+the channel in front of its partition pin. The flop lies at the south edge, too far from the
+DMA ports for their budget, so the path from it through the DMA gates is a false path. Its
+rise cannot pass a gate, because the partitions' ``req_ready`` and ``rsp_valid`` are still 0
+when it comes (table below), and its fall comes from ``rst_n`` through the flop's
+asynchronous clear.
 
 At the release the gates open at the second edge, while the partitions are still in reset
 and their ``req_ready`` register is 0, so the partitions set the release timing:
