@@ -35,12 +35,12 @@ proc buffer_dma_nets {cell} {
       if {![regexp {^(.*?)x[0-9a-z]+_ASAP7_75t_(L|R|SL)$} $master -> function vt]} continue
       set best ""
       set best_area [get_property [lindex [get_lib_cells */$master] 0] area]
-      foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
-        set candidate [get_property $cell name]
+      foreach size [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+        set candidate [get_property $size name]
         if {[string match *xp* $candidate] || [string match *x1p* $candidate]} continue
-        if {[get_property $cell area] <= $best_area} continue
+        if {[get_property $size area] <= $best_area} continue
         set best $candidate
-        set best_area [get_property $cell area]
+        set best_area [get_property $size area]
       }
       if {$best ne ""} {
         replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
