@@ -74,11 +74,6 @@ define top_eco_route
 	  cp $$log $(TOP_DIR)/logs/top_droute_$(1)_start$$start.log; pins="$$pins $$pin"; \
 	done; exit 1
 endef
-# Pins known to stop a round's route with no access point, given to its
-# first start (ECO_NO_ACCESS_<step>): in the twelfth pass the third round's
-# first start stopped on this one in pass 2, after 2,259 s, and its second
-# start, with the pin named, ended with 2 violations
-export ECO_NO_ACCESS_eco3 := u_fill_distribution.u_fill_queue.g_entry\[1\].u_entry.q\[52\]$$_DFF_P_/SI
 
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
