@@ -65,7 +65,7 @@
       "+test=faults",
       "+test=ring",
       "+test=reset",
-      "+test=ring_reset",
+      "+test=ring_reset,page_stream",
       "+test=bist",
       "+test=tlb",
       "+test=random +seed=1",

@@ -42,7 +42,7 @@
       "+test=reset",
       "+test=bist",
       "+test=case_a",
-      "+test=case_b",
+      "+test=case_b,page_stream",
       "+test=random +seed=1"
     ]
   },

@@ -941,8 +941,9 @@ Verification
 
 The interface specification and a SystemVerilog reference model come before the RTL. The
 model is a package that both testbenches use as their scoreboard, so every response, walk
-request, fault record and completion pulse is checked against it. A run is selected with
-``+test=NAME``.
+request, fault record and completion pulse is checked against it. A test is selected with
+``+test=NAME``, and a comma-separated list runs several tests in turn, which keeps each bench
+within twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -951,10 +952,11 @@ request, fault record and completion pulse is checked against it. A run is selec
      - Runs
    * - ``tbu_port_tb``
      - ``virus``, ``fill``, ``invalidate``, ``drain``, ``queue_full``, ``fault_storm``,
-       ``faults``, ``reset``, ``bist``, ``case_a``, ``case_b``, ``random``
+       ``faults``, ``reset``, ``bist``, ``case_a``, ``case_b`` with ``page_stream``,
+       ``random``
    * - ``khamsin_tbu_tb``
-     - ``virus``, ``walks``, ``drain``, ``faults``, ``ring``, ``reset``, ``ring_reset``,
-       ``bist``, ``random`` (seeds 1 to 3)
+     - ``virus``, ``walks``, ``drain``, ``faults``, ``ring``, ``reset``, ``ring_reset`` with
+       ``page_stream``, ``bist``, ``tlb``, ``random`` (seeds 1 to 3)
 
 The ``virus`` run of each bench is the sustained workload. It prints ``FIGURE
 glookups_per_s`` over a steady window and ``FIGURE hit_latency_cycles``, and it gives the

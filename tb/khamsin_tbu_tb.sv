@@ -249,6 +249,7 @@ module khamsin_tbu_tb;
   int           fill_delay_max = 40;
   bit           hold_new_walks = 0;
   int           reserved_fill_percent = 0;
+  int           invalidation_first_percent = 50;
   logic         fill_is_invalidation;
   walk_t        walk_log [$];
   bit           chase_armed = 0;
@@ -532,7 +533,7 @@ module khamsin_tbu_tb;
     invalidate = model.walker.waiting.size() != 0 && model.walker.unacknowledged.size() < MAX_INVALIDATIONS
                  && !chase_armed && cycle >= chase_release;
     if (invalidate && due >= 0 && chase_release == 0) begin
-      invalidate = random.chance(50);
+      invalidate = random.chance(invalidation_first_percent);
     end
     if (invalidate) begin
       walk_fill_valid <= 1'b1;
@@ -3035,6 +3036,99 @@ module khamsin_tbu_tb;
              model.walker.fills_sent, model.walker.acknowledgments, model.ring.passed);
   endtask
 
+  // Misses of every port beside a stream of page invalidations
+  task automatic test_page_stream();
+    // The first four invalidations go at staggered edges, so that their
+    // acknowledgments come spread out and keep the stream dense
+    localparam int STAGGER [4] = '{0, 4, 7, 11};
+    localparam int STREAM_CYCLES = 3000;
+    // Invalidations take at most four slots of walk_fill in every 15 cycles (the
+    // acknowledgment's latency), so the 32 fills have passed it 50 cycles after
+    // their release and reach the partitions within 10 more. A partition answers
+    // its four misses within 40 cycles of its last fill, which leaves room for
+    // one page invalidation, three installs and three replays ahead of the last.
+    localparam int FILL_BOUND = 50 + 10 + 40;
+    longint start;
+    longint release_cycle;
+    longint answered_cycle;
+    longint answered_before;
+    longint answered;
+    int queued;
+    int acknowledged_before;
+    bit idle;
+    open_context(6'd1, 6'd1);
+
+    // Four misses on every port, their walks held by the walker
+    $display("page stream: four misses on every port with their walks held");
+    hold_new_walks = 1;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(p, page_va({24'h5EA_000 + 24'(p), 6'd0, 6'(16 * k + p)}, 12'h000), 6'd1, 2'd0, 1'b1);
+      end
+    end
+    start = cycle;
+    while (held_walks() < 32 && cycle < start + 2000) begin
+      @(posedge clk);
+    end
+    hold_new_walks = 0;
+    if (held_walks() != 32) begin
+      fail($sformatf("page stream: %0d of 32 walks taken", held_walks()));
+    end
+
+    // Page invalidations of context 3, which holds nothing, as fast as the
+    // walker's limit allows and ahead of the fills that follow 186 cycles later
+    invalidation_first_percent = 100;
+    $display("page stream: invalidations from cycle %0d", cycle);
+    start = cycle;
+    release_cycle = start + 186;
+    answered_cycle = -1;
+    answered_before = 0;
+    for (int p = 0; p < 8; p++) begin
+      answered_before += answered_count[p];
+    end
+    queued = 0;
+    acknowledged_before = model.walker.acknowledgments;
+    while (cycle < release_cycle + STREAM_CYCLES && answered_cycle < 0) begin
+      if (queued < 4 ? cycle == start + STAGGER[queued] : model.walker.waiting.size() == 0) begin
+        model.walker.queue_invalidation(SCOPE_PAGE, 6'd3, {24'h3C3_000, 6'd0, 6'(queued)}, model.walker.allocate_tag());
+        queued++;
+      end
+      if (cycle == release_cycle) begin
+        $display("page stream: fills released at cycle %0d", cycle);
+        foreach (model.walker.walks[i]) begin
+          model.walker.walks[i].held = 0;
+          model.walker.walks[i].due_cycle = cycle;
+        end
+      end
+      idle = cycle > release_cycle;
+      for (int p = 0; p < 8; p++) begin
+        idle = idle && port_idle(p);
+      end
+      if (idle) begin
+        answered_cycle = cycle;
+      end
+      @(posedge clk);
+    end
+
+    // Stop the stream and let the rest drain
+    model.walker.waiting.delete();
+    invalidation_first_percent = 50;
+    answered = -answered_before;
+    for (int p = 0; p < 8; p++) begin
+      answered += answered_count[p];
+    end
+    $display("page stream: %0d of 32 misses answered %0d cycles after the fills were released, %0d invalidations acknowledged",
+             answered, (answered_cycle < 0) ? cycle - release_cycle : answered_cycle - release_cycle,
+             model.walker.acknowledgments - acknowledged_before);
+    if (answered_cycle < 0 || answered_cycle - release_cycle > FILL_BOUND) begin
+      fail($sformatf("page stream: %0d of 32 misses answered within %0d cycles of the fills' release", answered, FILL_BOUND));
+    end
+    wait_idle(8'hFF, 3000, "page stream drain");
+    while (model.walker.unacknowledged.size() != 0 && cycle < release_cycle + STREAM_CYCLES + 3000) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "virus": test_virus();
@@ -3047,6 +3141,7 @@ module khamsin_tbu_tb;
       "bist": test_bist();
       "tlb": test_tlb();
       "random": test_random();
+      "page_stream": test_page_stream();
       default: fail($sformatf("unknown test %s", name));
     endcase
     for (int p = 0; p < 8; p++) begin
@@ -3093,6 +3188,7 @@ module khamsin_tbu_tb;
 
   initial begin
     int depth;
+    int name_start;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
     end
@@ -3107,7 +3203,15 @@ module khamsin_tbu_tb;
     model = new(64'(seed) * 64'h9E3779B97F4A7C15 + 64'd11, depth);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     start_block();
-    run_test(test_name);
+
+    // Run each test of a comma-separated list
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
     for (int p = 0; p < 8; p++) begin
       if (model.partitions[p].pending_operations() != 0) begin
         fail($sformatf("port %0d: %0d table writes or invalidations never completed", p,

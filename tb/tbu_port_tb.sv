@@ -122,6 +122,7 @@ module tbu_port_tb;
   int walk_delay_min;
   int walk_delay_max;
   int fill_priority;
+  int invalidation_limit;
 
   int rsp_mode;
   int rsp_percent;
@@ -409,10 +410,10 @@ module tbu_port_tb;
     return 8'd0;
   endfunction
 
-  // Keep the top's limits: one table write and four invalidations outstanding
+  // Keep the top's limits: one table write and at most four invalidations outstanding
   function automatic bit top_allowed(bit [95:0] message);
     if (message[95:93] == 3'(OP_TABLE_WRITE)) return model.pending_table_writes() == 0;
-    if (message[95:93] == 3'(OP_INVALIDATE)) return model.pending_invalidations() < 4;
+    if (message[95:93] == 3'(OP_INVALIDATE)) return model.pending_invalidations() < invalidation_limit;
     return 1;
   endfunction
 
@@ -613,6 +614,7 @@ module tbu_port_tb;
   // Run
   initial begin
     bit [63:0] seed64;
+    int name_start;
     cycle = 0;
     started = 0;
     in_reset = 0;
@@ -635,6 +637,7 @@ module tbu_port_tb;
     walk_delay_min = 4;
     walk_delay_max = 12;
     fill_priority = 50;
+    invalidation_limit = 4;
     rsp_mode = READY_HIGH;
     rsp_percent = 100;
     fault_mode = READY_HIGH;
@@ -694,7 +697,20 @@ module tbu_port_tb;
     rst_n = 1'b1;
     tick(4);
 
-    run_test(test_name);
+    // Run each test of a comma-separated list, from quiet
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (name_start > 0) begin
+          all_ready();
+          walker_hold = 0;
+          release_walks();
+          wait_quiet("between tests", 40000);
+        end
+        run_test(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
 
     // Drain with every ready high
     all_ready();

@@ -4,6 +4,17 @@
   localparam int VICTIM_ORDERS[8][4] = '{'{0, 1, 2, 3}, '{0, 2, 3, 1}, '{3, 2, 1, 0}, '{1, 3, 0, 2},
                                          '{2, 0, 1, 3}, '{3, 1, 2, 0}, '{2, 3, 0, 1}, '{1, 0, 2, 3}};
 
+  // Misses beside a stream of page invalidations
+  // A miss alone is answered 20 cycles after its transfer. Each of the other
+  // misses in the queue can take four P1 slots ahead of it (lookup, read,
+  // write, replay). One page invalidation at most holds its install back (slot
+  // and P2 to P4), and up to four queued ones take a slot ahead of its lookup
+  // and of its replay. Requests are taken while fewer than four entries are in
+  // use, so at least four misses are answered in every MISS_BOUND + 4 cycles.
+  localparam int STREAM_CYCLES = 2000;
+  localparam int MISS_BOUND = 20 + 4 * (MISS_DEPTH - 1) + 4 + 2 * 4;
+  localparam int STREAM_MISSES = 4 * STREAM_CYCLES / (MISS_BOUND + 4);
+
   // Response fields of an answered request
   function automatic bit [3:0] fault_of(tb_request item);
     return item.response[51:48];
@@ -1307,6 +1318,64 @@
     table_write(TABLE_S1, 0, S1_ALL);
   endtask
 
+  // Misses beside a stream of page invalidations of a context that holds nothing
+  task automatic test_page_stream();
+    for (int limit = 3; limit <= 4; limit++) begin
+      tb_request misses[$];
+      longint start;
+      longint finish;
+      longint longest = 0;
+      int answered = 0;
+      int sent = 0;
+      int pages = 0;
+      int invalidations_before = invalidate_pulses;
+
+      setup_contexts(4, "page stream tables");
+      all_ready();
+      walk_delay_min = 5;
+      walk_delay_max = 5;
+      fill_priority = 100;
+      invalidation_limit = limit;
+
+      // Keep a new page of context 1 and a page invalidation of context 3 waiting
+      // The first invalidations go four cycles apart, so that their completions
+      // come spread out rather than in one burst.
+      $display("page stream: up to %0d page invalidations outstanding for %0d cycles", limit, STREAM_CYCLES);
+      start = cycle;
+      while (cycle < start + STREAM_CYCLES) begin
+        if (req_queue.size() == 0) begin
+          misses.push_back(send(page_va(page_in_set(pages % 64, 0, 100 + 50 * limit + pages / 64)), 6'd1, 2'(ACCESS_READ), 1'b1));
+          pages++;
+        end
+        if (top_queue.size() == 0 && (cycle >= start + 4 * limit || (cycle - start) % 4 == 0))
+          invalidate(SCOPE_PAGE, 6'd3, page_in_set(pages % 64, 1, 90));
+        tick();
+      end
+      finish = cycle;
+      req_queue.delete();
+      top_queue.delete();
+      wait_quiet("page stream");
+      invalidation_limit = 4;
+      fill_priority = 50;
+
+      // Every miss answered within the bound
+      foreach (misses[i]) begin
+        if (misses[i].sent < 0) continue;
+        sent++;
+        check(misses[i].answered >= 0, "page stream: a miss was never answered");
+        if (misses[i].answered >= 0 && misses[i].answered <= finish) answered++;
+        if (misses[i].answered - misses[i].sent > longest) longest = misses[i].answered - misses[i].sent;
+        check(walked_of(misses[i]), "page stream: a request to a new page was answered from the TLB");
+      end
+      $display("page stream: %0d of %0d misses answered in the window, longest wait %0d cycles, %0d invalidations done",
+               answered, sent, longest, invalidate_pulses - invalidations_before);
+      check(longest <= MISS_BOUND, $sformatf("page stream, limit %0d: a miss waited %0d cycles, more than %0d", limit,
+                                             longest, MISS_BOUND));
+      check(answered >= STREAM_MISSES, $sformatf("page stream, limit %0d: %0d misses answered in %0d cycles, expected %0d or more",
+                                                 limit, answered, STREAM_CYCLES, STREAM_MISSES));
+    end
+  endtask
+
   // Long random mix
   task automatic test_random();
     bit [35:0] vpns[$];
@@ -1385,6 +1454,7 @@
       "bist": test_bist();
       "case_a": test_case_a();
       "case_b": test_case_b();
+      "page_stream": test_page_stream();
       "random": test_random();
       default: fail({"unknown test ", name});
     endcase
