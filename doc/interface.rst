@@ -579,11 +579,20 @@ Fill against invalidation
 
   Coverage is by scope: all covers every entry, context every entry of ``ctx``, page every
   entry of ``ctx`` and ``vpn``. Context and all-scope invalidations take effect in the
-  cycle after their ``dn`` transfer. A page invalidation takes a slot to read the tags and
-  takes effect four cycles later, when it reaches P4. Installs wait while a page
-  invalidation is in the pipeline. A later context or all-scope invalidation can therefore
-  take effect before an earlier page invalidation, but the done pulses keep ``dn`` order. An install that waits for its slots when a covering
+  cycle after their ``dn`` transfer. A page invalidation waits in a queue for a slot, reads
+  the tags in it and takes effect three cycles later, when it reaches P4. A later context or
+  all-scope invalidation can therefore take effect before an earlier page invalidation, but
+  the done pulses keep ``dn`` order. An install that waits for its slots when a covering
   invalidation arrives is cancelled or cleared before the invalidation completes.
+
+  Installs and page invalidations take turns. An install waits while a page invalidation
+  takes its slot or is in P2 to P4, and in the ``dn`` cycle of a context or all-scope
+  invalidation. Page invalidations wait in their queue while an install is pending, so at
+  most one of them goes ahead of a waiting install. For a fill in the ``dn`` register in
+  cycle T, the read slot falls in cycle T + 1 at the earliest and, if no other install
+  waits, by cycle T + 5 whatever page invalidations arrive. Each install ahead adds two
+  cycles (installs go lowest miss-queue entry first), and each context or all-scope
+  invalidation whose ``dn`` cycle meets a free read slot adds one.
 
 Table write against lookup on one row
   A table write takes effect in the cycle after its ``dn`` transfer. A lookup that reads

@@ -113,16 +113,17 @@ the registers of ``tbu_port`` that the ordering rules depend on:
 * the valid and ctx flops, tag and data rows of one set;
 * the miss queue with owners, joined entries, stale walks and the install bit of an owner,
   and the walk request register (a walk counts as sent once it is loaded there);
-* the page invalidation register, which holds a page invalidation for its slot;
+* the queue of page invalidations waiting for their slot, and the register that offers its
+  head to the arbiter only when no install was pending in the cycle before;
 * the FIFO of drain marks with its recorded and drained bits, the open and oldest epochs.
 
 The timing follows the RTL:
 
 * The slot arbiter gives P1 to, in order: the write slot after a read slot, the read slot of
   the lowest miss-queue entry with its install bit set, a page invalidation, a replay, a new
-  request. Installs are held back in the cycle in which an invalidation sits in the ``dn``
-  register and while a page invalidation waits for its slot or is in P2 to P4. Replays and
-  requests need a credit.
+  request. Installs are held back in the cycle in which a context or all-scope invalidation
+  sits in the ``dn`` register and while a page invalidation is on offer or in P2 to P4.
+  Replays and requests need a credit.
 * A lookup reads the valid flops, the rows and the tables in its P1 cycle.
 * A fill acts on the miss queue in its ``dn`` cycle. It hands its translation to the owner
   and to every joined entry and sets the owner's install bit. A miss at P4 in that cycle that
@@ -130,9 +131,9 @@ The timing follows the RTL:
 * A table write, or a context or all-scope invalidation, takes effect at the end of its
   ``dn`` cycle. The invalidation clears the valid flops, marks covered walks stale and takes
   away the translation of covered entries not yet in P1 for their replay.
-* A page invalidation enters P1 in the cycle after its ``dn`` cycle and reads the tags. It
-  clears the matching way at the end of P3, and at P4 it marks covered walks stale and takes
-  translations away.
+* A page invalidation joins the queue at the end of its ``dn`` cycle, enters P1 when the
+  arbiter grants it and reads the tags. It clears the matching way at the end of P3, and at
+  P4 it marks covered walks stale and takes translations away.
 * The drain mark is allocated when the message is taken and recorded when the operation
   takes effect, which closes the open epoch. A page invalidation is recorded at P4, so a
   table write or a context invalidation that follows it on ``dn`` is recorded first. The
@@ -184,8 +185,8 @@ Properties:
 * a fill that reaches its write slot is installed unless an invalidation of that cycle
   covers it;
 * a joined miss takes only the fill of its own page and ctx;
-* ``dn_ready`` never falls, the page invalidation always gets the slot after its ``dn``
-  cycle, and the skid, output buffer and miss queue never overflow;
+* ``dn_ready`` never falls, and the page invalidation queue, skid, output buffer and miss
+  queue never overflow;
 * no deadlock, and (``pp_liveness``) from every state every request can be answered and
   every mark can pulse.
 
@@ -193,8 +194,8 @@ Covers check that the runs reach: a hit on an entry that an invalidation not yet
 covers, a translation taken away before its replay, the fill of a stale walk, a miss that
 takes the fill of its cycle, a miss that joins a walk, a fill that overwrites its own page, a
 fill that replaces a victim, a mark recorded ahead of an older mark, an install held back by
-a page invalidation, a scope clear in a write slot, and an ``invalidate_done`` while later
-lookups are still in flight.
+a page invalidation, a page invalidation held back by an install, a scope clear in a write
+slot, and an ``invalidate_done`` while later lookups are still in flight.
 
 The model leaves out rights, faults, walk faults, the context table, BIST, reset, the fault
 path, other sets and the PLRU state (the victim is free). ``req_ready`` uses the exact form,
@@ -208,10 +209,10 @@ Results
 -------
 
 Run of ``model/murphi/run_models.sh`` on 2 threads, Rumur v2025.02.02, on the partition RTL
-with the corrected valid-flop rule (about 11 minutes in all, of which about 100 s go to
-translating and compiling the verifiers). The script ended with "every variant gave the
-expected result". State counts of failing runs change slightly from run to run, because
-two threads search.
+with page invalidations queued behind waiting installs (about 11 minutes in all, of which
+about 100 s go to translating and compiling the verifiers). The script ended with "every
+variant gave the expected result". State counts of failing runs change from run to run,
+because two threads search.
 
 .. list-table::
    :header-rows: 1
@@ -225,77 +226,77 @@ two threads search.
      - ``INV_LIMIT`` 2
      - pass
      - 16,744,396
-     - 147 s
+     - 135 s
    * - ``wc_liveness``
      - ``INV_LIMIT`` 1, liveness
      - pass
      - 3,041,646
-     - 68 s
+     - 62 s
    * - ``wc_port1_stuck``
      - as ``wc_liveness``, ``CREDITS`` 2, port 1 never takes a response
      - pass
      - 6,099,954
-     - 73 s
+     - 75 s
    * - ``wc_naive_no_spare``
      - ``INV_LIMIT`` 2, ``SPARE_PLACES`` 0
      - fails as expected: ``dn_ready`` falls
-     - 14,296
-     - 1 s
+     - 14,330
+     - 0 s
    * - ``wc_port1_stuck_naive_no_spare``
      - as ``wc_port1_stuck``, ``SPARE_PLACES`` 0
      - fails as expected: deadlock
-     - 1,414,335
-     - 11 s
+     - 1,899,407
+     - 13 s
    * - ``wc_naive_no_stale``
      - walks are never marked stale
      - fails as expected: acknowledgment with a freed translation in flight
-     - 203,362
+     - 209,943
      - 1 s
    * - ``pp_safety``
      - pipeline as built
      - pass
-     - 3,154,447
-     - 33 s
+     - 3,154,804
+     - 32 s
    * - ``pp_liveness``
      - as built, liveness
      - pass
-     - 3,154,447
-     - 170 s
+     - 3,154,804
+     - 174 s
    * - ``pp_two_invalidations``
      - ``INV_LIMIT`` 2, ``REMAPS`` 2, ``TABLE_WRITES`` 0, ``WAYS`` 1
      - pass
-     - 4,870,884
-     - 46 s
+     - 4,847,765
+     - 47 s
    * - ``pp_naive_clear_by_old_context``
      - a clear in a write slot compares the way's old context
      - fails as expected: answer after ``invalidate_done``
-     - 569,164
-     - 4 s
+     - 1,018,734
+     - 9 s
    * - ``pp_naive_take_away``
      - an invalidation leaves returned translations in place
      - fails as expected: answer after ``invalidate_done``
-     - 281,474
-     - 2 s
+     - 69,163
+     - 1 s
    * - ``pp_naive_epochs``
      - marks count every leaving lookup
      - fails as expected: done pulse with an older lookup unanswered
-     - 11,529
+     - 11,396
      - 0 s
    * - ``pp_naive_own_epoch``
      - a mark drains when its own epoch is empty
      - fails as expected: done pulse with an older lookup unanswered
-     - 261,510
+     - 253,998
      - 2 s
    * - ``pp_naive_forward``
      - no fill forwarding into the P4 join compare
      - fails as expected: joined miss takes another page's fill
-     - 145,801
-     - 1 s
+     - 663,846
+     - 5 s
    * - ``pp_naive_hold_installs``
      - installs are never held back for an invalidation
      - fails as expected: answer after ``invalidate_done``
-     - 325,871
-     - 2 s
+     - 341,162
+     - 3 s
 
 Before the valid-flop rule was corrected, ``pp_safety`` failed with a lost install (449,911
 states) and, without the install property, with an answer after ``invalidate_done`` (775,495
@@ -394,9 +395,9 @@ Installs not held back (``pp_naive_hold_installs``)
   A fill's read slot enters P1 in the cycle in which a context invalidation of its context
   sits in the ``dn`` register. The clear falls between the read and the write slot, and the
   write slot then sets the way with the old translation after the clear. A later request
-  hits it after ``invalidate_done``. The RTL holds installs back in that cycle, and for a
-  page invalidation from its ``dn`` cycle until its P4. Bench case: the context invalidation
-  right behind a fill, one cycle earlier than in the first counterexample.
+  hits it after ``invalidate_done``. The RTL holds installs back in that cycle, and while a
+  page invalidation is on offer or in P2 to P4. Bench case: the context invalidation right
+  behind a fill, one cycle earlier than in the first counterexample.
 
 Apart from the context clear in a fill's write slot, no counterexample was found in the
 specified versions.

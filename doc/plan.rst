@@ -262,6 +262,10 @@ Memories
      - flops
      - request and its malformed flag
      - 2 x 67 = 134
+   * - page invalidation queue
+     - flops
+     - drain mark index, ``ctx`` and ``vpn`` of each page invalidation
+     - 6 x 45 = 270
 
 Unused row bits are written as zero. The context slot lives in flops and not in the tag RAM,
 so a context invalidation clears every match in one cycle. Both clocks of a table macro are
@@ -291,8 +295,8 @@ operation acts. "End of a cycle" is the rising edge that closes it.
        translations taken away)
      - at the same edge
    * - page invalidation
-     - P1 in the cycle after its ``dn`` cycle, matching way cleared at the end of P3,
-       walks marked stale and translations taken away at P4
+     - queued at the end of its ``dn`` cycle, P1 when the arbiter grants it, matching way
+       cleared at the end of P3, walks marked stale and translations taken away at P4
      - at the end of P4
    * - BIST start
      - requests stop from its transfer on
@@ -304,9 +308,24 @@ operation acts. "End of a cycle" is the rising edge that closes it.
 A lookup in P1 during the cycle that ends with a table write or a context or all-scope clear
 reads the old state, and it counts as earlier than the operation. A lookup whose P1 cycle
 starts at that edge reads the new state and counts as later. A page invalidation is recorded
-four cycles after its ``dn`` cycle, so a later context clear or table write can take effect
-before it, while the done pulses still follow ``dn`` order (see Drain marks). Installs are held back from the ``dn`` cycle of any invalidation, and for a page
-invalidation until its P4.
+four or more cycles after its ``dn`` cycle, so a later context clear or table write can take
+effect before it, while the done pulses still follow ``dn`` order (see Drain marks).
+
+Installs and page invalidations take turns for P1. No read slot is granted in the ``dn``
+cycle of a context or all-scope invalidation, or while a page invalidation is on offer or
+in P2 to P4. A page invalidation is on offer when the queue holds one and no install was
+pending in the cycle before. That condition comes from a register, which keeps it off the
+arbiter's critical path, and the queue pops on it and the write slot alone, so that the
+queue's load stays off the grants. It lets one page invalidation go ahead of an install in
+the install's first cycle.
+
+Take a fill in the ``dn`` register in cycle T. Its install bit is set at the end of T, so
+the read slot can follow in cycle T + 1. At worst a page invalidation takes that slot and
+stays in P2 to P4 up to cycle T + 4, and no later one is offered, so the read slot comes by
+T + 5. Each install ahead takes a read and a write slot, and each context or all-scope
+``dn`` cycle removes one read slot. This is the bound that the interface specification
+gives under Fill against invalidation. A page invalidation in turn waits only while
+installs are pending, each of which holds it back by its read and write slots.
 
 Fills and installs
 ~~~~~~~~~~~~~~~~~~
@@ -333,16 +352,18 @@ zero installs nothing, and its waiting requests replay with the fault.
 
 Context and all-scope invalidations clear the valid flops directly, without a slot, by
 comparing every way's ctx flop. A clear never falls between the read and write slots of one
-fill, because no read slot is granted in the ``dn`` cycle of an invalidation. A waiting
-install that the clear covers is cancelled with the translation of its entry, and the entry
-walks again. A clear can still fall in a write slot. In that cycle the written way's valid
-flop follows the install alone. It is set when the clear does not cover the installed page
-and context, and cleared when it does, whatever context the way held before. The way's ctx
-flop and RAM rows are written in either case.
+fill, because no read slot is granted in the ``dn`` cycle of a context or all-scope
+invalidation. A waiting install that the clear covers is cancelled with the translation of
+its entry, and the entry walks again. A clear can still fall in a write slot. In that cycle
+the written way's valid flop follows the install alone. It is set when the clear does not
+cover the installed page and context, and cleared when it does, whatever context the way
+held before. The way's ctx flop and RAM rows are written in either case.
 
-A page invalidation takes a P1 slot, compares the tags as a lookup does, and clears the
-matching way at the end of P3. Installs wait while it is in the pipeline, so a page
-invalidation and a write slot never meet.
+A page invalidation waits for its P1 slot in a queue of six places, one for each drain mark,
+so the queue never overflows. In its slot it compares the tags as a lookup does, and it
+clears the matching way at the end of P3. Installs wait while it is in P2 to P4, so at P4 it
+cancels every install it covers before that install reads the set. The write slot has
+priority over it, so a page invalidation and a write slot never meet.
 
 Miss queue
 ~~~~~~~~~~
@@ -563,7 +584,7 @@ the last compare takes one more, so a run takes 641 cycles from start to done (0
 ``u_bist_control`` sends the BIST start to all eight partitions on ``dn``. A partition stops
 accepting requests from the transfer of the start, and a request transferred at that same
 edge is still answered. It waits until it is idle (skid, pipeline, output buffer, miss queue,
-drain marks and page invalidation register all empty), then runs the engine, clears every
+drain marks and page invalidation queue all empty), then runs the engine, clears every
 TLB valid flop and the PLRU state, and pulses ``bist_done``. Installs proceed while the
 partition drains and are blocked during the March test. During the test:
 

@@ -1374,6 +1374,38 @@
       check(answered >= STREAM_MISSES, $sformatf("page stream, limit %0d: %0d misses answered in %0d cycles, expected %0d or more",
                                                  limit, answered, STREAM_CYCLES, STREAM_MISSES));
     end
+
+    // Six page invalidations of resident pages queued behind five installs
+    // The fills go first on dn and keep an install pending for ten cycles, so
+    // the invalidations behind them fill all six places of the queue. That is
+    // more than the walker's four, but dn takes one for each drain mark.
+    begin
+      bit [35:0] resident[$];
+      bit [5:0] resident_ctx[$];
+      bit expect_walk[$];
+      $display("page stream: six page invalidations queued behind five installs");
+      for (int k = 0; k < 12; k++) begin
+        resident.push_back(page_in_set(10 + k, k % 4, 97));
+        resident_ctx.push_back(6'd2);
+        expect_walk.push_back(k < 6);
+      end
+      warm_pages(resident, resident_ctx, "queued invalidations warm");
+      walker_hold = 1;
+      for (int k = 0; k < 5; k++) void'(send(page_va(page_in_set(40 + k, 0, 98)), 6'd1, 2'(ACCESS_READ), 1'b1));
+      wait_walks(5, "queued invalidations");
+      fill_priority = 100;
+      invalidation_limit = 6;
+      walker_hold = 0;
+      release_walks();
+      for (int k = 0; k < 6; k++) begin
+        pages.remap(6'd2, resident[k]);
+        invalidate(SCOPE_PAGE, 6'd2, resident[k]);
+      end
+      wait_quiet("queued invalidations");
+      invalidation_limit = 4;
+      fill_priority = 50;
+      probe_pages(resident, resident_ctx, expect_walk, "queued invalidations");
+    end
   endtask
 
   // Long random mix

@@ -105,14 +105,17 @@ var
   req : Request;
   outstanding : array[Id] of boolean;
 
-  -- P0 skid, credits, page invalidation waiting for its slot
+  -- P0 skid, credits, page invalidations waiting for their slot
+  -- A page invalidation is offered to the arbiter only when no install was
+  -- pending in the cycle before.
   skid : array[0..SKID_PLACES-1] of Request;
   skid_count : 0..SKID_PLACES;
   req_ready : boolean;
   credits : Places;
   credit_return : boolean;
-  page_waiting : boolean;
-  page_op : Op;
+  page_queue : array[MarkIndex] of Op;
+  page_count : MarkCount;
+  install_pending : boolean;
 
   -- P1 to P4 and the output buffer
   stage : array[Stage] of Op;
@@ -470,20 +473,26 @@ end;
 procedure arbitrate();
 var entering : Op;
 var blocked : boolean;
+var scope_clear : boolean;
 var page_busy : boolean;
+var page_offered : boolean;
 var found : boolean;
 var install_ready : boolean;
 var replay_ready : boolean;
 begin
   clear_op(entering);
-  page_busy := page_waiting;
+  page_busy := false;
   for k := 2 to 4 do
     if stage[k].kind = PageInv then page_busy := true; end;
   end;
-  blocked := HOLD_INSTALLS & (dn_q.kind = InvMessage | page_busy);
+  scope_clear := dn_q.kind = InvMessage;
+  if scope_clear then scope_clear := dn_q.scope != PageScope; end;
+  page_offered := page_count > 0 & !install_pending;
+  blocked := page_offered | (HOLD_INSTALLS & (scope_clear | page_busy));
   install_ready := exists s : Slot do entries[s].state = Ready & entries[s].install end;
   replay_ready := exists s : Slot do entries[s].state = Ready & !entries[s].install end;
   cover "install waits for a page invalidation" install_ready & page_busy & HOLD_INSTALLS;
+  cover "page invalidation waits for an install" page_count > 0 & install_pending;
 
   if stage[1].kind = FillRead then
     entering := stage[1];
@@ -500,10 +509,13 @@ begin
         entries[s].install := false;
       end;
     end;
-  elsif page_waiting then
-    entering := page_op;
-    page_waiting := false;
-    clear_op(page_op);
+  elsif page_offered then
+    entering := page_queue[0];
+    for i : MarkIndex do
+      if i + 1 < page_count then page_queue[i] := page_queue[i+1]; end;
+    end;
+    page_count := page_count - 1;
+    clear_op(page_queue[page_count]);
   elsif credits > 0 & replay_ready then
     found := false;
     for s : Slot do
@@ -530,8 +542,7 @@ begin
     undefine skid[skid_count];
   end;
 
-  -- The RTL holds a page invalidation for one cycle only
-  assert !HOLD_INSTALLS | !page_waiting "page invalidation without a slot in the cycle after its dn transfer";
+  install_pending := install_ready;
 
   if is_lookup(entering) then
     entering.age := 0;
@@ -770,14 +781,13 @@ begin
     undefine dn;
   end;
 
-  -- Hold a page invalidation for its slot in the next cycle
+  -- Queue a page invalidation for its slot
   if message.kind = InvMessage & !scope_clear then
-    assert !page_waiting "two page invalidations waiting for a slot";
-    page_waiting := true;
-    clear_op(page_op);
-    page_op.kind := PageInv;
-    page_op.page := message.page;
-    page_op.ctx := message.ctx;
+    assert page_count < MARK_DEPTH "page invalidation queue overflow";
+    page_queue[page_count].kind := PageInv;
+    page_queue[page_count].page := message.page;
+    page_queue[page_count].ctx := message.ctx;
+    page_count := page_count + 1;
   end;
 
   -- Advance P1 to P4
@@ -850,8 +860,9 @@ begin
   req_ready := true;
   credits := BUFFER_PLACES;
   credit_return := false;
-  page_waiting := false;
-  clear_op(page_op);
+  for i : MarkIndex do clear_op(page_queue[i]); end;
+  page_count := 0;
+  install_pending := false;
   for k : Stage do clear_op(stage[k]); end;
   undefine buffer;
   buffer_count := 0;

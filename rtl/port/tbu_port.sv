@@ -40,6 +40,9 @@ module tbu_port #(
   // the one being accepted and three in P2 to P4.
   localparam int RESERVE = 5;
 
+  // One place for each drain mark, so that page invalidations never overflow it
+  localparam int PAGE_DEPTH = 6;
+
   // dn register
   logic        dn_take;
   logic        dn_q_valid;
@@ -56,9 +59,11 @@ module tbu_port #(
   logic [41:0] f_key;
   logic [40:0] f_trans;
 
-  // Page invalidation waiting for its slot
-  logic        page_valid;
-  logic [44:0] page_entry;
+  // Page invalidations waiting for their slot
+  logic [PAGE_DEPTH-1:0]       page_queued;
+  logic [PAGE_DEPTH-1:0]       page_queued_next;
+  logic [PAGE_DEPTH-1:0][44:0] page_queue_data;
+  logic [44:0]                 page_entry;
 
   // Request skid
   logic [1:0]       skid_valid;
@@ -74,6 +79,9 @@ module tbu_port #(
   logic        grant_replay;
   logic        grant_request;
   logic        install_blocked;
+  logic        install_pending;
+  logic        page_offer;
+  logic        page_pop;
   logic        p1_valid;
   logic [1:0]  p1_kind;
   logic [65:0] p1_req;
@@ -203,22 +211,24 @@ module tbu_port #(
   assign f_key = dn_q_body[49:8];
   assign f_trans = {dn_q_body[90:89], dn_q_body[77:50], dn_q_body[81:78], dn_q_body[85:82], dn_q_body[88:86]};
 
-  // Hold a page invalidation for the next slot
-  // It always enters P1 in the next cycle: its arrival blocks a new fill read,
-  // so no write slot can follow.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      page_valid <= 1'b0;
-    end else begin
-      page_valid <= f_page & ~bist_running;
-    end
-  end
+  // Queue page invalidations for their slot
+  tbu_port_queue #(
+    .WIDTH (45),
+    .DEPTH (PAGE_DEPTH)
+  ) u_page_queue (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .scan_enable (scan_enable),
+    .push        (f_page & ~bist_running),
+    .push_data   ({dn_q_mark, f_key}),
+    .pop         (page_pop),
+    .flush       (1'b0),
+    .valid       (page_queued),
+    .valid_next  (page_queued_next),
+    .data        (page_queue_data)
+  );
 
-  always_ff @(posedge clk) begin
-    if (f_page) begin
-      page_entry <= {dn_q_mark, f_key};
-    end
-  end
+  assign page_entry = page_queue_data[0];
 
   // Write the permission tables
   assign table_write = f_write;
@@ -255,18 +265,35 @@ module tbu_port #(
     end
   end
 
+  // Hold page invalidations back while an install waits
+  // A page invalidation keeps installs out of P1 from its slot to its P4, so a
+  // dense stream of them would starve every install. The hold comes from a
+  // register, so one page invalidation can still go ahead of a new install.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      page_offer <= 1'b0;
+    end else begin
+      page_offer <= page_queued_next[0] & ~install_pending;
+    end
+  end
+
+  // Pop the queue from registers alone, so that its load stays off the grants.
+  // An offered page invalidation blocks the read slot, so this equals grant_page.
+  assign page_pop = page_offer & ~write_pending;
+
   // Arbitrate the P1 slot
-  // A context or all-scope clear must never fall between the read and write
-  // slots of one fill. A page invalidation holds installs back until it has
-  // cancelled the ones it covers at P4.
-  assign install_blocked = f_inval | page_valid | page_busy | bist_running;
+  // No read slot is granted in the dn cycle of a context or all-scope clear,
+  // so that the clear never falls between the read and write slots of one
+  // fill. A page invalidation on offer or in P2 to P4 holds installs back
+  // until it has cancelled the ones it covers at P4.
+  assign install_blocked = f_scope | page_offer | page_busy | bist_running;
 
   tbu_port_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (reset_n),
     .write_pending   (write_pending),
     .fill_waiting    (install_waiting),
-    .page_waiting    (page_valid),
+    .page_waiting    (page_offer),
     .page_entry      (page_entry),
     .replay_waiting  (replay_waiting),
     .queue_req       (queue_req),
@@ -512,6 +539,7 @@ module tbu_port #(
     .scope_all       (f_scope_all),
     .scope_ctx       (dn_q_body[49:44]),
     .install_blocked (install_blocked),
+    .install_pending (install_pending),
     .install_waiting (install_waiting),
     .replay_waiting  (replay_waiting),
     .pick_req        (queue_req),
@@ -570,7 +598,7 @@ module tbu_port #(
   );
 
   // Run BIST once the partition is idle
-  assign idle = ~skid_valid[0] & ~pipe_busy & ~buffer_valid[0] & miss_empty & drain_empty & ~page_valid;
+  assign idle = ~skid_valid[0] & ~pipe_busy & ~buffer_valid[0] & miss_empty & drain_empty & ~page_queued[0];
 
   tbu_port_bist_control u_bist_control (
     .clk           (clk),
@@ -607,6 +635,7 @@ module tbu_port #(
   // Scan chains are stitched in the layout
   assign scan_out = 4'd0;
   assign unused_inputs = ^{scan_in, test_mode, bist_busy, dn_data[92:91]};
-  assign unused_queues = ^{skid_valid[1], skid_valid_next[0], skid_data[1]};
+  assign unused_queues = ^{skid_valid[1], skid_valid_next[0], skid_data[1], page_queued[PAGE_DEPTH-1:1],
+                           page_queued_next[PAGE_DEPTH-1:1], page_queue_data[PAGE_DEPTH-1:1]};
 
 endmodule

@@ -18,6 +18,7 @@ module tbu_port_miss_queue #(
   input  logic        scope_all,
   input  logic [5:0]  scope_ctx,
   input  logic        install_blocked,
+  output logic        install_pending,
   output logic        install_waiting,
   output logic        replay_waiting,
   output logic [65:0] pick_req,
@@ -172,7 +173,8 @@ module tbu_port_miss_queue #(
   assign install_request = valid & install;
 
   assign replay_request = valid & ready & ~install;
-  assign install_waiting = |install_request & ~install_blocked;
+  assign install_pending = |install_request;
+  assign install_waiting = install_pending & ~install_blocked;
   assign replay_waiting = |replay_request & ~install_waiting;
   assign pick_request = install_waiting ? install_request : replay_request;
 
