@@ -115,16 +115,17 @@ the registers of ``tbu_port`` that the ordering rules depend on:
   the order in which the entries were allocated, and the walk request register, which takes
   the oldest owner that has not sent its walk (a walk counts as sent once it is loaded
   there);
-* the page invalidation register, which holds a page invalidation for its slot;
+* the queue of page invalidations waiting for their slot, and the register that offers its
+  head to the arbiter only when no install was pending in the cycle before;
 * the FIFO of drain marks with its recorded and drained bits, the open and oldest epochs.
 
 The timing follows the RTL:
 
 * The slot arbiter gives P1 to, in order: the write slot after a read slot, the read slot of
   the lowest miss-queue entry with its install bit set, a page invalidation, a replay, a new
-  request. Installs are held back in the cycle in which an invalidation sits in the ``dn``
-  register and while a page invalidation waits for its slot or is in P2 to P4. Replays and
-  requests need a credit.
+  request. Installs are held back in the cycle in which a context or all-scope invalidation
+  sits in the ``dn`` register and while a page invalidation is on offer or in P2 to P4.
+  Replays and requests need a credit.
 * A lookup reads the valid flops, the rows and the tables in its P1 cycle.
 * A fill acts on the miss queue in its ``dn`` cycle. It hands its translation to the owner
   and to every joined entry and sets the owner's install bit. A miss at P4 in that cycle that
@@ -132,9 +133,9 @@ The timing follows the RTL:
 * A table write, or a context or all-scope invalidation, takes effect at the end of its
   ``dn`` cycle. The invalidation clears the valid flops, marks covered walks stale and takes
   away the translation of covered entries not yet in P1 for their replay.
-* A page invalidation enters P1 in the cycle after its ``dn`` cycle and reads the tags. It
-  clears the matching way at the end of P3, and at P4 it marks covered walks stale and takes
-  translations away.
+* A page invalidation joins the queue at the end of its ``dn`` cycle, enters P1 when the
+  arbiter grants it and reads the tags. It clears the matching way at the end of P3, and at
+  P4 it marks covered walks stale and takes translations away.
 * The drain mark is allocated when the message is taken and recorded when the operation
   takes effect, which closes the open epoch. A page invalidation is recorded at P4, so a
   table write or a context invalidation that follows it on ``dn`` is recorded first. The
@@ -188,8 +189,8 @@ Properties:
 * a joined miss takes only the fill of its own page and ctx;
 * whenever owners wait to send their walks, one of them is older than all the others, so
   the walk request register always has a walk to load;
-* ``dn_ready`` never falls, the page invalidation always gets the slot after its ``dn``
-  cycle, and the skid, output buffer and miss queue never overflow;
+* ``dn_ready`` never falls, and the page invalidation queue, skid, output buffer and miss
+  queue never overflow;
 * no deadlock, and (``pp_liveness``) from every state every request can be answered and
   every mark can pulse.
 
@@ -197,8 +198,9 @@ Covers check that the runs reach: a hit on an entry that an invalidation not yet
 covers, a translation taken away before its replay, the fill of a stale walk, a miss that
 takes the fill of its cycle, a miss that joins a walk, a younger owner that waits for an
 older owner's walk, a fill that overwrites its own page, a fill that replaces a victim, a
-mark recorded ahead of an older mark, an install held back by a page invalidation, a scope
-clear in a write slot, and an ``invalidate_done`` while later lookups are still in flight.
+mark recorded ahead of an older mark, an install held back by a page invalidation, a page
+invalidation held back by an install, a scope clear in a write slot, and an
+``invalidate_done`` while later lookups are still in flight.
 
 The model leaves out rights, faults, walk faults, the context table, BIST, reset, the fault
 path, other sets and the PLRU state (the victim is free). ``req_ready`` uses the exact form,
@@ -212,8 +214,8 @@ Results
 -------
 
 Run of ``model/murphi/run_models.sh`` on 2 threads, Rumur v2025.02.02, on the partition RTL
-with the corrected valid-flop rule and the oldest-first walk pick (about 11 minutes in all, of
-which about 100 s go to translating and compiling the verifiers). The script ended with
+with the corrected valid-flop rule, the oldest-first walk pick and page invalidations queued
+behind waiting installs (about 11 minutes in all, beside a layout run). The script ended with
 "every variant gave the expected result". State counts of failing runs change from run to
 run, because two threads search.
 
@@ -229,7 +231,7 @@ run, because two threads search.
      - ``INV_LIMIT`` 2
      - pass
      - 16,744,396
-     - 134 s
+     - 139 s
    * - ``wc_liveness``
      - ``INV_LIMIT`` 1, liveness
      - pass
@@ -239,66 +241,66 @@ run, because two threads search.
      - as ``wc_liveness``, ``CREDITS`` 2, port 1 never takes a response
      - pass
      - 6,099,954
-     - 66 s
+     - 67 s
    * - ``wc_naive_no_spare``
      - ``INV_LIMIT`` 2, ``SPARE_PLACES`` 0
      - fails as expected: ``dn_ready`` falls
-     - 83,497
+     - 13,064
      - 0 s
    * - ``wc_port1_stuck_naive_no_spare``
      - as ``wc_port1_stuck``, ``SPARE_PLACES`` 0
      - fails as expected: deadlock
-     - 676,001
-     - 4 s
+     - 1,889,790
+     - 12 s
    * - ``wc_naive_no_stale``
      - walks are never marked stale
      - fails as expected: acknowledgment with a freed translation in flight
-     - 14,738
+     - 84,616
      - 0 s
    * - ``pp_safety``
      - pipeline as built
      - pass
-     - 3,273,771
+     - 3,276,934
      - 34 s
    * - ``pp_liveness``
      - as built, liveness
      - pass
-     - 3,273,771
-     - 169 s
+     - 3,276,934
+     - 177 s
    * - ``pp_two_invalidations``
      - ``INV_LIMIT`` 2, ``REMAPS`` 2, ``TABLE_WRITES`` 0, ``WAYS`` 1
      - pass
-     - 5,278,852
-     - 51 s
+     - 5,253,413
+     - 48 s
    * - ``pp_naive_clear_by_old_context``
      - a clear in a write slot compares the way's old context
      - fails as expected: answer after ``invalidate_done``
-     - 568,621
+     - 643,546
      - 5 s
    * - ``pp_naive_take_away``
      - an invalidation leaves returned translations in place
      - fails as expected: answer after ``invalidate_done``
-     - 282,516
-     - 2 s
+     - 14,913
+     - 0 s
    * - ``pp_naive_epochs``
      - marks count every leaving lookup
      - fails as expected: done pulse with an older lookup unanswered
-     - 21,268
+     - 11,689
      - 0 s
    * - ``pp_naive_own_epoch``
      - a mark drains when its own epoch is empty
      - fails as expected: done pulse with an older lookup unanswered
-     - 249,151
+     - 249,775
      - 2 s
    * - ``pp_naive_forward``
      - no fill forwarding into the P4 join compare
      - fails as expected: joined miss takes another page's fill
-     - 125,384
-     - 1 s
+     - 547,244
+     - 4 s
    * - ``pp_naive_hold_installs``
      - installs are never held back for an invalidation
      - fails as expected: answer after ``invalidate_done``
-     - 352,344
+     - 340,528
      - 3 s
 
 Before the valid-flop rule was corrected, ``pp_safety`` failed with a lost install (449,911
@@ -398,9 +400,9 @@ Installs not held back (``pp_naive_hold_installs``)
   A fill's read slot enters P1 in the cycle in which a context invalidation of its context
   sits in the ``dn`` register. The clear falls between the read and the write slot, and the
   write slot then sets the way with the old translation after the clear. A later request
-  hits it after ``invalidate_done``. The RTL holds installs back in that cycle, and for a
-  page invalidation from its ``dn`` cycle until its P4. Bench case: the context invalidation
-  right behind a fill, one cycle earlier than in the first counterexample.
+  hits it after ``invalidate_done``. The RTL holds installs back in that cycle, and while a
+  page invalidation is on offer or in P2 to P4. Bench case: the context invalidation right
+  behind a fill, one cycle earlier than in the first counterexample.
 
 Apart from the context clear in a fill's write slot, no counterexample was found in the
 specified versions.

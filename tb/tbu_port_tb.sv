@@ -123,6 +123,7 @@ module tbu_port_tb;
   int walk_delay_min;
   int walk_delay_max;
   int fill_priority;
+  int invalidation_limit;
 
   int rsp_mode;
   int rsp_percent;
@@ -413,10 +414,10 @@ module tbu_port_tb;
     return 8'd0;
   endfunction
 
-  // Keep the top's limits: one table write and four invalidations outstanding
+  // Keep the top's limits: one table write and at most four invalidations outstanding
   function automatic bit top_allowed(bit [95:0] message);
     if (message[95:93] == 3'(OP_TABLE_WRITE)) return model.pending_table_writes() == 0;
-    if (message[95:93] == 3'(OP_INVALIDATE)) return model.pending_invalidations() < 4;
+    if (message[95:93] == 3'(OP_INVALIDATE)) return model.pending_invalidations() < invalidation_limit;
     return 1;
   endfunction
 
@@ -656,6 +657,7 @@ module tbu_port_tb;
     walk_delay_min = 4;
     walk_delay_max = 12;
     fill_priority = 50;
+    invalidation_limit = 4;
     rsp_mode = READY_HIGH;
     rsp_percent = 100;
     fault_mode = READY_HIGH;

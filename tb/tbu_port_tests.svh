@@ -4,6 +4,17 @@
   localparam int VICTIM_ORDERS[8][4] = '{'{0, 1, 2, 3}, '{0, 2, 3, 1}, '{3, 2, 1, 0}, '{1, 3, 0, 2},
                                          '{2, 0, 1, 3}, '{3, 1, 2, 0}, '{2, 3, 0, 1}, '{1, 0, 2, 3}};
 
+  // Misses beside a stream of page invalidations
+  // A miss alone is answered 20 cycles after its transfer. Each of the other
+  // misses in the queue can take four P1 slots ahead of it (lookup, read,
+  // write, replay). One page invalidation at most holds its install back (slot
+  // and P2 to P4), and up to four queued ones take a slot ahead of its lookup
+  // and of its replay. Requests are taken while fewer than four entries are in
+  // use, so at least four misses are answered in every MISS_BOUND + 4 cycles.
+  localparam int STREAM_CYCLES = 2000;
+  localparam int MISS_BOUND = 20 + 4 * (MISS_DEPTH - 1) + 4 + 2 * 4;
+  localparam int STREAM_MISSES = 4 * STREAM_CYCLES / (MISS_BOUND + 4);
+
   // Response fields of an answered request
   function automatic bit [3:0] fault_of(tb_request item);
     return item.response[51:48];
@@ -784,7 +795,7 @@
   // Walks leave oldest first, so a miss waits for at most MISS_DEPTH - 1 older
   // walks and its own, one for each cycle of miss_ready. ANSWER_CYCLES covers
   // the rest: the request's way to P4, the fill and the replay.
-  localparam int STREAM_CYCLES = 4000;
+  localparam int ORDER_CYCLES = 4000;
   localparam int ANSWER_CYCLES = 24;
   localparam int WALK_PERIODS[3] = '{8, 16, 32};
 
@@ -797,7 +808,7 @@
       int bound = MISS_DEPTH * period + ANSWER_CYCLES;
       int first_page = next_page;
       int first_walk = walk_sequence.size();
-      longint stop = cycle + STREAM_CYCLES;
+      longint stop = cycle + ORDER_CYCLES;
       tb_request stream[$];
       longint worst = 0;
       int late = 0;
@@ -809,7 +820,7 @@
       int waited = 0;
       int walks;
 
-      $display("walk order: miss_ready one cycle in %0d, reads of new pages for %0d cycles", period, STREAM_CYCLES);
+      $display("walk order: miss_ready one cycle in %0d, reads of new pages for %0d cycles", period, ORDER_CYCLES);
       all_ready();
       miss_mode = READY_EVERY;
       miss_period = period;
@@ -863,7 +874,7 @@
                period, stream.size(), walks, deepest, worst, bound);
       $display("walk order: period %0d: %0d answers late, %0d unanswered, %0d walks behind a younger one (first at walk %0d)",
                period, late, unanswered, overtaken, first_overtaken);
-      check(stream.size() >= STREAM_CYCLES / period, $sformatf("walk order: only %0d requests taken", stream.size()));
+      check(stream.size() >= ORDER_CYCLES / period, $sformatf("walk order: only %0d requests taken", stream.size()));
       check(deepest > MISS_DEPTH - RESERVE, $sformatf("walk order: at most %0d requests waited for walks", deepest));
       check(walks == stream.size(), $sformatf("walk order: %0d walks for %0d requests", walks, stream.size()));
       check(unanswered == 0, $sformatf("walk order: %0d requests unanswered %0d cycles after the stream", unanswered, waited));
@@ -1400,6 +1411,96 @@
     table_write(TABLE_S1, 0, S1_ALL);
   endtask
 
+  // Misses beside a stream of page invalidations of a context that holds nothing
+  task automatic test_page_stream();
+    for (int limit = 3; limit <= 4; limit++) begin
+      tb_request misses[$];
+      longint start;
+      longint finish;
+      longint longest = 0;
+      int answered = 0;
+      int sent = 0;
+      int pages = 0;
+      int invalidations_before = invalidate_pulses;
+
+      setup_contexts(4, "page stream tables");
+      all_ready();
+      walk_delay_min = 5;
+      walk_delay_max = 5;
+      fill_priority = 100;
+      invalidation_limit = limit;
+
+      // Keep a new page of context 1 and a page invalidation of context 3 waiting
+      // The first invalidations go four cycles apart, so that their completions
+      // come spread out rather than in one burst.
+      $display("page stream: up to %0d page invalidations outstanding for %0d cycles", limit, STREAM_CYCLES);
+      start = cycle;
+      while (cycle < start + STREAM_CYCLES) begin
+        if (req_queue.size() == 0) begin
+          misses.push_back(send(page_va(page_in_set(pages % 64, 0, 100 + 50 * limit + pages / 64)), 6'd1, 2'(ACCESS_READ), 1'b1));
+          pages++;
+        end
+        if (top_queue.size() == 0 && (cycle >= start + 4 * limit || (cycle - start) % 4 == 0))
+          invalidate(SCOPE_PAGE, 6'd3, page_in_set(pages % 64, 1, 90));
+        tick();
+      end
+      finish = cycle;
+      req_queue.delete();
+      top_queue.delete();
+      wait_quiet("page stream");
+      invalidation_limit = 4;
+      fill_priority = 50;
+
+      // Every miss answered within the bound
+      foreach (misses[i]) begin
+        if (misses[i].sent < 0) continue;
+        sent++;
+        check(misses[i].answered >= 0, "page stream: a miss was never answered");
+        if (misses[i].answered >= 0 && misses[i].answered <= finish) answered++;
+        if (misses[i].answered - misses[i].sent > longest) longest = misses[i].answered - misses[i].sent;
+        check(walked_of(misses[i]), "page stream: a request to a new page was answered from the TLB");
+      end
+      $display("page stream: %0d of %0d misses answered in the window, longest wait %0d cycles, %0d invalidations done",
+               answered, sent, longest, invalidate_pulses - invalidations_before);
+      check(longest <= MISS_BOUND, $sformatf("page stream, limit %0d: a miss waited %0d cycles, more than %0d", limit,
+                                             longest, MISS_BOUND));
+      check(answered >= STREAM_MISSES, $sformatf("page stream, limit %0d: %0d misses answered in %0d cycles, expected %0d or more",
+                                                 limit, answered, STREAM_CYCLES, STREAM_MISSES));
+    end
+
+    // Six page invalidations of resident pages queued behind five installs
+    // The fills go first on dn and keep an install pending for ten cycles, so
+    // the invalidations behind them fill all six places of the queue. That is
+    // more than the walker's four, but dn takes one for each drain mark.
+    begin
+      bit [35:0] resident[$];
+      bit [5:0] resident_ctx[$];
+      bit expect_walk[$];
+      $display("page stream: six page invalidations queued behind five installs");
+      for (int k = 0; k < 12; k++) begin
+        resident.push_back(page_in_set(10 + k, k % 4, 97));
+        resident_ctx.push_back(6'd2);
+        expect_walk.push_back(k < 6);
+      end
+      warm_pages(resident, resident_ctx, "queued invalidations warm");
+      walker_hold = 1;
+      for (int k = 0; k < 5; k++) void'(send(page_va(page_in_set(40 + k, 0, 98)), 6'd1, 2'(ACCESS_READ), 1'b1));
+      wait_walks(5, "queued invalidations");
+      fill_priority = 100;
+      invalidation_limit = 6;
+      walker_hold = 0;
+      release_walks();
+      for (int k = 0; k < 6; k++) begin
+        pages.remap(6'd2, resident[k]);
+        invalidate(SCOPE_PAGE, 6'd2, resident[k]);
+      end
+      wait_quiet("queued invalidations");
+      invalidation_limit = 4;
+      fill_priority = 50;
+      probe_pages(resident, resident_ctx, expect_walk, "queued invalidations");
+    end
+  endtask
+
   // Long random mix
   task automatic test_random();
     bit [35:0] vpns[$];
@@ -1479,6 +1580,7 @@
       "bist": test_bist();
       "case_a": test_case_a();
       "case_b": test_case_b();
+      "page_stream": test_page_stream();
       "random": test_random();
       default: fail({"unknown test ", name});
     endcase
