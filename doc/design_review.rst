@@ -138,7 +138,8 @@ First review
        setup, the partition's own worst path, and +12.0 ps hold), and sign-off's slack
        check passed with +31.4 ps setup and +10.3 ps hold. That run's verdict was not seen
        (its machine was shut down during DRC), so the finding stays open until a whole run
-       ends on a rebuilt database.
+       ends on a rebuilt database. The repair round (record "Repair round") changed the
+       RTL, and its top has reached only global route, so the finding stays open.
    * - 9
      - Power straps only under the bump rows and columns leave a rail 100 um from its own
        bumps, so a mesh model gives 2.75% at an SRAM corner against the top's 2.0% share.
@@ -156,7 +157,8 @@ First review
        between the M7 straps: the ir check reads 1.85% on VDD and 1.77% on VSS, and flat IR
        passes at 2.509% at most. On the twelfth pass (runs/khamsin_tbu_twelfth_pass.rst) the
        ir check passed; its figures were lost with the run's folder, and flat IR was not
-       run on it.
+       run on it. The repair round (record "Repair round") takes the top's activity from
+       the virus run's steady window; neither check has run on its top yet.
    * - 10
      - A 500 x 250 um outline lets a partition grow only to 116 x 119 um, 7% above the cell
        estimate, before MISS_DEPTH or timing-driven growth.
@@ -171,7 +173,9 @@ First review
        550 x 300 um. With the columns on a 0.432 um grid every channel is 11.88 um, and the
        targets script passes the outline ratio (1.83:1), the bump grid, the channels and the
        pin order on both final databases (third pass). The top is 550 x 300 um
-       (165,000 um2), the partition 121.608 x 121.500 um (14,775 um2).
+       (165,000 um2), the partition 121.608 x 121.500 um (14,775 um2). The repair round's
+       partition (record "Repair round") is 122.904 x 123.120 um at 53.8%, and the same die
+       holds it with 11.88 um channels.
    * - 11
      - Forty-second benches, mutants at two levels and the partition flow would take about
        twice the 20 minutes of a CI run.

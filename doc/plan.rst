@@ -647,8 +647,8 @@ inverts at every flop. No chain ends on the first stage of a synchronizer.
      - ring node and the ``ring_clk`` side of the crossing
 
 The interface specification numbers the 36 chains. The RTL ties ``scan_out`` to zero, and
-the chains are stitched in the layout. At MISS_DEPTH 8 a partition has 4,820 scan flops, so a
-chain holds about 1,205 flops and one load takes about 12 us at the 10 ns shift period.
+the chains are stitched in the layout. At MISS_DEPTH 8 a partition has 5,079 scan flops, so a
+chain holds about 1,270 flops and one load takes about 12.7 us at the 10 ns shift period.
 
 Clock gates are ``ICGx2`` cells behind ``tbu_clock_gate``, written into the RTL, with SE tied
 to ``scan_enable``, so every gated register is clocked in shift. The partition has eight:
@@ -732,12 +732,12 @@ Cells include the five macros and areas are Liberty areas, of which the macros t
 flops, 740 cells and 100 um2 an entry. MISS_DEPTH 8 comes nearest the estimate, and the design
 is built at that depth.
 
-The partition stays about 27% above the 24,000-cell estimate, for two reasons. Every
+The partition stays about 34% above the 24,000-cell estimate, for two reasons. Every
 miss-queue entry keeps the 41-bit translation beside its request, 119 flops an entry, and an
 entry costs about 740 cells against the 250 that the estimate assumed. The valid array with
 its 256 context comparators alone maps to about 12,000 generic cells. The design is neither
 padded nor cut to meet the estimate, and it is within the ceiling. After placement the
-partition has 29,489 cells, 4,820 of them scan flops, and 8.2% SLVT cells.
+partition has 32,181 cells after synthesis and 31,091 placed cells, 5,079 of them scan flops.
 
 The top's own logic is about 13,400 generic cells. Mapped, the top has 16,784 cells with the
 eight partitions counted as one cell each, and 5,905 flops, most of them in the column
@@ -749,11 +749,10 @@ Partition floorplan
 The partition is near-square and sized from the synthesized netlist for 54% utilization,
 counting cells and macros over the core. The two SRAMs take 2 x 33.25 x 46.8 = 3,112 um2 and
 the three register files 3 x 8.36 x 28.0 = 702 um2, which is 3,814 um2 of macros. At
-MISS_DEPTH 8 the cells take about 3,990 um2 of LEF area, so the total is about 7,806 um2. At
-54% that needs 14,455 um2, a square of 120.2 um. Rounded up to whole site and row pairs, the
-core is 120.528 x 120.420 um at 53.8%. The core sits two rows (0.54 um) inside the die on
-every side, because the outer rails lose their vias otherwise, so the outline is
-121.608 x 121.500 um.
+MISS_DEPTH 8 the cells take 4,184 um2 of LEF area, so the total is 7,999 um2. At 54% that
+needs 14,813 um2, a square of 121.7 um. Rounded up to whole site and row pairs, the core is
+121.824 x 122.040 um at 53.8%. The core sits two rows (0.54 um) inside the die on every side,
+because the outer rails lose their vias otherwise, so the outline is 122.904 x 123.120 um.
 
 .. list-table::
    :header-rows: 1
@@ -793,16 +792,16 @@ Top floorplan
 The top has four columns of two partitions, with 12 um channels between the columns and one
 12 um channel between the rows. A partition of at most 116 x 119 um would fit a
 500 x 250 um die, because 4 x 116 + 3 x 12 = 500 um and 2 x 119 + 12 = 250 um. The built
-partition of 121.6 x 121.5 um does not, so the die is 550 um wide. A height of 275 um would
+partition of 122.9 x 123.1 um does not, so the die is 550 um wide. A height of 275 um would
 be enough, but it is not a whole number of 50 um bump pitches, so the die is 550 x 300 um, a
 ratio of 1.83.
 
-The array of partitions and channels takes 4 x 121.608 + 3 x 12 = 522.4 um of the width and
-2 x 121.5 + 12 = 255 um of the height. The array is centred, so 13.8 um is left at the east
-and west edges and 22.5 um at the north and south edges. The floorplan script stops when the
-array comes within 1 um of an edge, so the die holds partitions of up to 128.0 x 143.0 um.
-After the partitions are snapped to the placement grid, the vertical channels measure about
-11.98 um.
+The array of partitions and channels takes 4 x 122.904 + 3 x 12 = 527.6 um of the width and
+2 x 123.12 + 12 = 258.2 um of the height. The array is centred, so about 11.2 um is left at
+the east and west edges and 20.9 um at the north and south edges. The floorplan script stops
+when the array comes within 1 um of an edge, so the die holds partitions of up to
+128.0 x 143.0 um. After the partitions are snapped to the placement grid, the vertical
+channels and the middle channel measure 11.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -817,8 +816,8 @@ After the partitions are snapped to the placement grid, the vertical channels me
      - R0, port edge north
      - R180, port edge south
    * - lower-left corner
-     - (13.8 + 133.6c, 22.5) um
-     - (13.8 + 133.6c, 156.0) um
+     - (11.232 + 134.784c, 21.06) um
+     - (11.232 + 134.784c, 156.06) um
 
 Every port edge faces the middle channel, where the column node sits: the bottom partition's
 registers in the column's east half and the top partition's in its west half, next to the
@@ -855,8 +854,8 @@ Clock tree
 
 ``clk`` rises from the south edge up the middle vertical channel to a root at the die centre,
 (275, 150) um. From the root an H-tree runs along the middle channel to four column taps at
-the column centres, about 74.6, 208.2, 341.8 and 475.4 um from the west edge. Along the tree
-every tap is one and a half column pitches from the root, 133.6 + 66.8 = 200.4 um of wire. A
+the column centres, about 72.7, 207.5, 342.3 and 477.0 um from the west edge. Along the tree
+every tap is one and a half column pitches from the root, 134.8 + 67.4 = 202.2 um of wire. A
 tap feeds the ``clk`` pins of its two partitions, which face each other across the channel,
 and its column node. In columns 0 and 3 the column node's tree also reaches the message FIFOs in
 the band, over the top-row partition, where no buffer can stand; the balance below takes

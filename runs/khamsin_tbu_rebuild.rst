@@ -165,3 +165,6 @@ The second, third and fourth ECO rounds, the final stage and GDS; the top's whol
 run on the result, whose verdict the twelfth pass did not see; flat timing, flat IR, scan
 shift, scan paths, four-state, BIST on netlists and targets on its netlists; the layout
 picture of the final database.
+
+These were not run on the earlier RTL. The repair round changed the RTL of both levels, and
+both levels are laid out again on it (record "Repair round"), so this rebuild stops here.

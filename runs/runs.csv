@@ -88,3 +88,6 @@ khamsin_tbu_eco3_route_twelfth_pass,ECO detailed route (third round; second star
 khamsin_tbu_final_twelfth_pass_third_round,final (third ECO round in the chain then; 2 slew pins),0.03174,0,0.00789,,0,
 khamsin_tbu_eco4_route_twelfth_pass,ECO detailed route (fourth round; 6 passes; 2450 s),,,,,0,
 khamsin_tbu_final_twelfth_pass,final (fourth ECO round in the chain; no slew pin),0.03089,0,0.00725,,0,
+tbu_port_repair_round,final (repaired RTL; sign-off PASS with 28 checks),0.0008,0,0.0075,,0,8897
+khamsin_tbu_grt_repair_round_scratch,global route (repaired top RTL on the earlier partition's views; 6 threads; 2487 s),0.00455,0,0.01203,4466,,
+khamsin_tbu_grt_repair_round,global route (repaired RTL on the repaired partition; 10 threads; 1910 s),-0.02309,-0.11920,0.01204,4950,,

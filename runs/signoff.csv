@@ -18,15 +18,15 @@ tbu_port,bench_glookups_per_s,1.0604
 tbu_port,bench_hit_latency_cycles,4
 tbu_port,bench_virus_window_end_ns,3739
 tbu_port,bench_virus_window_start_ns,1475.8
-tbu_port,cell_area_um2,4861.21
-tbu_port,core_area_um2,14514
-tbu_port,die_area_um2,14775.4
+tbu_port,cell_area_um2,5034.42
+tbu_port,core_area_um2,14867.4
+tbu_port,die_area_um2,15131.9
 tbu_port,excepted_endpoints,0
 tbu_port,exceptions,4
-tbu_port,hold_slack_ns,0.012563
+tbu_port,hold_slack_ns,0.007443
 tbu_port,period_ns,0.943
-tbu_port,power_mw,48.4115
-tbu_port,setup_slack_ns,0.006298
-tbu_port,synth_cells,31094
-tbu_port,timed_endpoints,21204
-tbu_port,wire_length_um,230047
+tbu_port,power_mw,48.3812
+tbu_port,setup_slack_ns,0.000529
+tbu_port,synth_cells,32181
+tbu_port,timed_endpoints,22242
+tbu_port,wire_length_um,234118

@@ -1,0 +1,186 @@
+Repair round
+============
+
+Three defects were found in the frozen RTL (commit c71c5b1), with two gaps in what the
+project builds and checks:
+
+* A stream of page invalidations, each arriving before the previous one's hold on installs
+  had ended, held every install back. Misses were never answered and the port stopped.
+* A new miss in a freed low miss-queue entry became an owner ahead of every older owner
+  above it, so with a slow walker the older owners never sent their walks.
+* The DMA ports accepted requests and handed over answers for up to three edges after
+  ``rst_n`` fell.
+* The top's power and IR analysis took the activity of the whole virus run instead of its
+  steady window.
+* No make rule wrote the top's LEF, Liberty views or pin order.
+
+The mends add state to the partition (a page invalidation queue and an age matrix), so they
+cannot be a metal-only ECO of the routed database. Both levels are laid out once more from
+synthesis on the repaired RTL (commit 86cbd0b), with the flow of the same commit.
+
+RTL and tests
+-------------
+
+Each test below was written before its mend and run on the earlier RTL first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Earlier RTL
+     - Repaired RTL
+   * - ``tbu_port_tb +test=page_stream``, up to three page invalidations outstanding
+     - 0 of 8 misses answered, oldest wait 2,021 cycles
+     - 349 of 356 answered in the window, longest wait 38 cycles (bound 60)
+   * - the same, up to four outstanding
+     - 0 of 8 answered
+     - 352 of 360 answered, longest wait 46 cycles
+   * - ``khamsin_tbu_tb +test=page_stream``
+     - 0 of 32 misses answered in 3,000 cycles
+     - 32 of 32 answered 53 cycles after the fills' release (bound 100)
+   * - ``tbu_port_tb +test=walk_order``, ``miss_ready`` one cycle in 8, 16 and 32
+     - worst answer 4,047, 4,079 and 4,167 cycles; 99, 2 and 2 walks overtaken
+     - 71, 127 and 263 cycles (bounds 88, 152 and 280); none overtaken
+   * - ``khamsin_tbu_tb +test=reset``, ``rst_n`` falling at five phases of ``clk``
+     - 120 requests accepted and 120 answers transferred after the fall
+     - none; first acceptance at the sixth edge after the rise
+
+Page invalidations now wait in a six-place queue (one place for each drain mark), and a
+registered turn bit offers the queue's head to the slot arbiter only when no install was
+pending in the cycle before. The miss queue's walk pick takes the oldest owner through an
+age matrix (28 flops at MISS_DEPTH 8) in place of the lowest index. The top ANDs
+``pN_req_ready`` and ``pN_rsp_valid`` with the clk reset synchronizer's output.
+``pN_rsp_ready`` goes to its partition ungated: a gate there put the synchronizer's
+release on the partition's ``rsp_ready`` input path, and a partition that pops a response in
+the two edges before its own reset acts pops one whose request is never answered anyway.
+
+Function checks on commit 86cbd0b: the partition's sign-off run reads bench 15 of 15,
+coverage 100% of lines and 99.5% of branches, and mutants 28 of 30 and 20 of 20. The top's
+reads bench 16 of 16, coverage 99.5% of lines and 97.8% of branches, and mutants 29 of 30
+and 19 of 20. The new control survivor holds ``bist_running`` at 0 on the page queue's push;
+it only records again a drain mark that is already recorded while the March test runs, and
+no input was found that shows it. All 15 Murphi variants gave their expected result on the
+merged pipeline model (protocol models, Results). A clean-clone CI run on commit 86cbd0b
+passed 5 of 5.
+
+Partition
+---------
+
+``make backend-port`` at eight threads. The page queue and the age matrix add about 1,090
+synthesized cells (32,181 against 31,094), and the floorplan, sized from the netlist, grew
+from 121.608 x 121.500 um to 122.904 x 123.120 um at the same 53.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures at SS (flow's own)
+   * - synthesis
+     - 96
+     - 32,181 cells
+   * - placement, scan
+     - 167, 30
+     - 5,079 scan flops in 4 chains
+   * - clock tree and repair
+     - 55 + 383
+     - -15.6 ps setup, +21.1 ps hold
+   * - global route
+     - 287
+     - -26.5 ps setup (-61.8 ps in all), +27.1 ps hold
+   * - detailed route
+     - 1,800
+     - violations after passes 0 to 6: 13432 2315 1869 62 3 1 0
+   * - ECO (extraction, then edits and route)
+     - 25 + 1,015
+     - -8.6 ps before the edits, +10.2 ps after
+   * - final, GDS, three views
+     - 60, 6, 66
+     - +0.8 ps setup at SS, +7.5 ps hold at FF
+
+The whole sign-off run (``signoff run signoff/tbu_port.toml -j 4 --record``) reads SIGNOFF
+PASS with 28 checks passed and 6 not applicable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier partition
+     - Repaired partition
+   * - setup, SS
+     - +6.298 ps
+     - +0.529 ps (``rsp_ready`` to ``u_output_buffer.data[31]``)
+   * - hold
+     - +12.563 ps
+     - +7.443 ps
+   * - worst slew
+     - 0.296 ns
+     - 0.313 ns (FF)
+   * - IR drop
+     - 0.43%
+     - 0.373% (VSS)
+   * - power
+     - 48.41 mW
+     - 48.38 mW
+   * - wire
+     - 230,047 um
+     - 234,118 um
+
+Top
+---
+
+The first placement of the repaired top (a scratch build folder, on the earlier partition's
+views) showed what the reset gates cost. Synthesis folds the synchronizer's test-mode bypass
+into each gate (an AND3 per port signal), and the placer left the gates wherever their reset
+inputs pulled them. The path from the synchronizer's second flop at the south edge to
+``p7_req_ready`` read 777.0 ps against 488.0 ps required (-289.0 ps), and repair stopped on
+ODB-0373 while trying to buffer the short net between a gate and its partition pin. The flow
+now treats each gate as the pin end of its DMA bus net (``top_dma_guides.tcl``): placement
+puts it in the channel in front of its partition pin, the global-route stage upsizes it to
+its largest drive, and the straight M7 guide runs from the port buffer to the gate. The path
+from the synchronizer through the gates is a false path (``constraints/khamsin_tbu.func.sdc``):
+its rise comes while every partition still holds ``req_ready`` and ``rsp_valid`` at 0, which
+the top bench's reset runs check at every edge, and its fall comes from ``rst_n`` through the
+flop's asynchronous clear.
+
+On the earlier partition's views with these changes, at six threads, the scratch build read
+no negative setup slack after placement, -15.08 ps setup and +13.61 ps hold after the tree,
+and +4.55 ps setup and +12.03 ps hold after global route (2,487 s). Its detailed route was
+stopped in pass 1 (21,551 violations after pass 0) to keep memory for the partition's route
+beside it.
+
+The top in the project's build folder, on the repaired partition at ten threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures at SS (flow's own)
+   * - synthesis, floorplan, grid
+     - 39, 8, 164
+     - partitions of 122.904 x 123.120 um in the 550 x 300 um die, channels 11.88 um
+   * - placement
+     - 158
+     - no negative setup slack; 16 reset gates in front of their partition pins
+   * - clock tree
+     - 326
+     - -12.52 ps setup, +14.60 ps hold
+   * - global route
+     - 1,910
+     - -23.09 ps setup (-119.20 ps in all), +12.04 ps hold; overflow 4,950; 148 pins over
+       a slew or capacitance limit
+
+The earlier RTL's rebuild read -9.41 ps setup (-13.33 ps in all) and +12.01 ps hold at this
+stage, with overflow 4,050 (record "khamsin_tbu rebuild"), and its detailed route and ECO
+rounds took it to +31.4 ps. The detailed route was not started, because it could not end
+before this round's landing, and a route left running would compete for memory with the
+landing's CI run.
+
+Not run
+-------
+
+The top's detailed route, its four ECO rounds, final stage, GDS and hand-off views, its whole
+sign-off run, and the project's checks on its netlists (scan shift, scan paths, four-state,
+BIST, flat timing, flat IR, targets). The power and IR figures at the virus window and the
+checks of the top's LEF, Liberty views and pin order wait for them.
