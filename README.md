@@ -111,11 +111,16 @@ its whole sign-off run reading SIGNOFF PASS (setup +0.5 ps at SS, hold +7.4 ps).
 
 Open:
 
-- The top on the repaired RTL has been built through global route (-23.1 ps setup, -119.2 ps in all, and +12.0 ps hold at SS after global route, with global-route overflow 4,950 and 148 pins over a slew or capacitance limit, which the ECO rounds are there to repair). Its
+- The top on the repaired RTL has been built through global route. It reads -23.1 ps setup
+  (-119.2 ps in all) and +12.0 ps hold at SS there, with a global-route overflow of 4,950 and
+  148 pins over a slew or capacitance limit, which the ECO rounds are there to repair. Its
   detailed route, the four ECO rounds, the final stage, GDS, hand-off views, the whole
   sign-off run and the project's checks on its netlists have not run. Power, IR and flat IR
-  at the virus window (item of the repair round) therefore have no figure yet, and neither
-  do the top's LEF, Liberty views and pin order, whose rules ran only on a placed partition.
+  at the virus window therefore have no figure yet, and neither do the top's LEF, Liberty
+  views and pin order, whose rules ran only on a placed partition.
+- The partition grew to 122.904 x 123.120 um, so the top's scripts that name cells or nets of
+  the earlier layout may not match the new one; the route restarts itself on a pin with no
+  access point.
 - The ECO rounds hold the layout repairs (rail ties, guides) rather than the grid stage and
   the global route, which puts over five and a half hours of detailed routing in the top's
   chain (twelfth pass).
