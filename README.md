@@ -118,9 +118,6 @@ Open:
   sign-off run and the project's checks on its netlists have not run. Power, IR and flat IR
   at the virus window therefore have no figure yet, and neither do the top's LEF, Liberty
   views and pin order, whose rules ran only on a placed partition.
-- The partition grew to 122.904 x 123.120 um, so the top's scripts that name cells or nets of
-  the earlier layout may not match the new one; the route restarts itself on a pin with no
-  access point.
 - The ECO rounds hold the layout repairs (rail ties, guides) rather than the grid stage and
   the global route, which puts over five and a half hours of detailed routing in the top's
   chain (twelfth pass).
