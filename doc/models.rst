@@ -424,9 +424,11 @@ consistent with the interface specification and is proposed for it.
    context. The way's former context does not matter, because its old entry is overwritten.
    The RTL follows this rule since the first counterexample was found.
 #. A page invalidation marks covered walks stale and takes translations away at P4. A fill
-   that arrives between its ``dn`` transfer and its P4 is therefore taken away and walks
-   again. "A fill that arrives after the invalidation installs normally" holds for fills
-   that arrive after the invalidation has taken effect.
+   that arrives before its P4 is handled as if it came first. A waiting request whose
+   replay enters P1 before the end of that P4 is answered with it, and the owner's install
+   and the other requests lose it and walk again. "A fill that arrives after the
+   invalidation installs normally" holds for fills that arrive after the invalidation has
+   taken effect.
 #. A page invalidation's mark also waits for the lookup that enters P1 in its P4 cycle,
    which reads the cleared flops. This costs at most one cycle of drain.
 #. A walk can be marked stale once it is loaded into the walk request register, before the
