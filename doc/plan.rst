@@ -797,10 +797,13 @@ be enough, but it is not a whole number of 50 um bump pitches, so the die is 550
 ratio of 1.83.
 
 The array of partitions and channels takes 4 x 122.904 + 3 x 12 = 527.6 um of the width and
-2 x 123.12 + 12 = 258.2 um of the height. The array is centred, so about 11.2 um is left at
-the east and west edges and 20.9 um at the north and south edges. The floorplan script stops
-when the array comes within 1 um of an edge, so the die holds partitions of up to
-128.0 x 143.0 um. After the partitions are snapped to the placement grid, the vertical
+2 x 123.12 + 12 = 258.2 um of the height. The array is centred from east to west, so about
+11.2 um is left at the east and west edges. The south band holds only the nets of the
+south-edge pins and the ring node in the middle vertical channel, while the north band holds
+the hub and the drops of every wide interface, so the array stands 56 rows (15.12 um) above
+the core's south edge and the north band takes the rest, 25.68 um. The floorplan script stops
+when the array comes within 1 um of the east or west edge, or when the north band would be
+narrower than the south band, so the die holds partitions of up to 128.0 x 128.4 um. After the partitions are snapped to the placement grid, the vertical
 channels and the middle channel measure 11.88 um.
 
 .. list-table::
@@ -816,8 +819,8 @@ channels and the middle channel measure 11.88 um.
      - R0, port edge north
      - R180, port edge south
    * - lower-left corner
-     - (11.232 + 134.784c, 21.06) um
-     - (11.232 + 134.784c, 156.06) um
+     - (11.232 + 134.784c, 15.66) um
+     - (11.232 + 134.784c, 150.66) um
 
 Every port edge faces the middle channel, where the column node sits: the bottom partition's
 registers in the column's east half and the top partition's in its west half, next to the
@@ -852,8 +855,8 @@ than 14 um that the tap step leaves without one.
 Clock tree
 ----------
 
-``clk`` rises from the south edge up the middle vertical channel to a root at the die centre,
-(275, 150) um. From the root an H-tree runs along the middle channel to four column taps at
+``clk`` rises from the south edge up the middle vertical channel to a root where it meets the
+middle channel, (274.9, 144.7) um. From the root an H-tree runs along the middle channel to four column taps at
 the column centres, about 72.7, 207.5, 342.3 and 477.0 um from the west edge. Along the tree
 every tap is one and a half column pitches from the root, 134.8 + 67.4 = 202.2 um of wire. A
 tap feeds the ``clk`` pins of its two partitions, which face each other across the channel,

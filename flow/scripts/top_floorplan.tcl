@@ -62,7 +62,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Place four columns of two, every port edge facing the middle channel
 set x0 [expr {round(($width - $array_width) / 2 / $column_grid) * $column_grid}]
-set y0 [expr {$margin + round((($height - $array_height) / 2 - $margin) / $row_height) * $row_height}]
+# The north band holds the hub and the drops of every wide interface, the
+# south band only the south-edge pins' nets and the ring node in the middle
+# vertical channel. Give the south band 56 rows (15.12 um) and the north band
+# the rest (25.68 um beside partitions 123.12 um high).
+set south_rows 56
+set y0 [expr {$margin + $south_rows * $row_height}]
+if {$height - $margin - ($y0 + $array_height) < $y0 - $margin} {
+  error "the north band would be narrower than the south band"
+}
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$x0 + $column * ($part_width + $channel_x)}]
   set bottom [dict get $partitions [expr {2 * $column}]]
