@@ -173,14 +173,59 @@ The top in the project's build folder, on the repaired partition at ten threads:
 
 The earlier RTL's rebuild read -9.41 ps setup (-13.33 ps in all) and +12.01 ps hold at this
 stage, with overflow 4,050 (record "khamsin_tbu rebuild"), and its detailed route and ECO
-rounds took it to +31.4 ps. The detailed route was not started, because it could not end
-before this round's landing, and a route left running would compete for memory with the
-landing's CI run.
+rounds took it to +31.4 ps.
+
+The detailed route on this floorplan (``make route-top``, ten threads, 5,543 s, 21.7 GB)
+ended at 218 violations after pass 11 (20258 4313 3435 1034 600 494 414 373 359 359 316 218),
+against 34 in the earlier RTL's rebuild. 164 of them lay in the hub, at x 250 to 300 um and
+y 275 to 300 um, where global route had also put its largest overflow (325 of 4,689 in one
+50 x 25 um window). 128 were shorts, 88 of them on VDD or VSS. The centred array had left
+20.28 um north of the top row, 1.62 um less than the earlier partition's layout gave, and the
+north band then held 16,062 cells against 1,124 in the south band, which carries only the
+south-edge pins' nets and the ring node. The route was not taken further.
+
+Centred array against the array 56 rows above the south edge
+------------------------------------------------------------
+
+The floorplan now puts the partitions' south edges 56 rows (15.12 um) above the core's south
+edge, which leaves 25.68 um for the north band, and the hub region grows from 18.8 um to
+24.2 um high (``top_floorplan.tcl``). Synthesis is kept; the grid and every later stage run
+again at ten threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Centred array
+     - Array 56 rows above the south edge
+   * - lower-left corners of the rows
+     - y = 21.06 um and 156.06 um
+     - y = 15.66 um and 150.66 um
+   * - clock tree (time, setup, hold)
+     - 326 s, -12.52 ps, +14.60 ps
+     - 411 s, -13.57 ps, +14.95 ps
+   * - global route (time, setup, hold)
+     - 1,910 s, -23.09 ps (-119.20 ps in all), +12.04 ps
+     - 1,517 s, +22.30 ps, +12.03 ps
+   * - global-route overflow (stage log; congestion report's sum)
+     - 4,950; 4,689, of it 447 north of y = 273.78 um and 325 at x 250 to 300, y 275 to 300 um
+     - 4,869; 4,909, none north of y = 273.78 um
+   * - detailed route (violations after each pass)
+     - 20258 4313 3435 1034 600 494 414 373 359 359 316 218 (passes 0 to 11, 5,543 s)
+     - 18904 3042 2338 293 83 42 42 (passes 0 to 6, 4,086 s, 27.5 GB)
+
+The first route on the array 56 rows above the south edge ran its passes 5 and 6 as
+guide-tile passes (42 violations each) and its pass 7 as a stubborn-tile pass, which grew past
+48 GB and was killed for memory after 4,405 s. The route now stops after pass 6
+(``top_droute.tcl``), and the second start gave the same series and wrote its database. Of
+its 42 violations 32 are shorts and 9 spacing; 37 involve VDD or VSS, 27 lie on M3 in the
+north band at x 200 to 350 um, and 4 are on ``clk_tap3_net``. The ECO rounds' routes start
+from them.
 
 Not run
 -------
 
-The top's detailed route, its four ECO rounds, final stage, GDS and hand-off views, its whole
+The top's four ECO rounds, final stage, GDS and hand-off views, its whole
 sign-off run, and the project's checks on its netlists (scan shift, scan paths, four-state,
 BIST, flat timing, flat IR, targets). The power and IR figures at the virus window and the
 checks of the top's LEF, Liberty views and pin order wait for them.

@@ -90,4 +90,9 @@ khamsin_tbu_eco4_route_twelfth_pass,ECO detailed route (fourth round; 6 passes; 
 khamsin_tbu_final_twelfth_pass,final (fourth ECO round in the chain; no slew pin),0.03089,0,0.00725,,0,
 tbu_port_repair_round,final (repaired RTL; sign-off PASS with 28 checks),0.0008,0,0.0075,,0,8897
 khamsin_tbu_grt_repair_round_scratch,global route (repaired top RTL on the earlier partition's views; 6 threads; 2487 s),0.00455,0,0.01203,4466,,
-khamsin_tbu_grt_repair_round,global route (repaired RTL on the repaired partition; 10 threads; 1910 s),-0.02309,-0.11920,0.01204,4950,,
+khamsin_tbu_grt_repair_round_centred,global route (repaired RTL on the repaired partition; centred array; 10 threads; 1910 s),-0.02309,-0.11920,0.01204,4950,,
+khamsin_tbu_route_repair_round_centred,detailed route (centred array; 12 passes; 5543 s; not taken further),,,,,218,
+khamsin_tbu_cts_repair_round,clock tree (array 56 rows above the south edge; 411 s),-0.01357,,0.01495,,,
+khamsin_tbu_grt_repair_round,global route (array 56 rows above the south edge; 10 threads; 1517 s),0.02230,0,0.01203,4869,,
+khamsin_tbu_route_repair_round_first_start,detailed route (array 56 rows above the south edge; killed for memory in stubborn-tile pass 7; 4405 s),,,,,42,
+khamsin_tbu_route_repair_round,detailed route (array 56 rows above the south edge; stops after pass 6; 4086 s),,,,,42,

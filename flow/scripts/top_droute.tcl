@@ -79,12 +79,13 @@ if {$step in {eco eco2 eco3 eco4} && [info exists ::env(ECO_NO_ACCESS)] && $::en
   }
   puts "top_droute: wires of $cleared nets destroyed around [llength $pins] pins without access"
 }
-# Stop after the pass numbered 11 and report what is left. The passes after
-# it changed little (58 to 56 violations), and the next one grew to 49 GB
-# and was killed for memory on this 47 GB machine. The ECO's route stops a
-# pass earlier: its pass 11 ran as a stubborn-tiles pass and was killed at
-# 49 GB.
-set last_pass [dict get {route 11 eco 10 eco2 10 eco3 10 eco4 10} $step]
+# Stop the route after the pass numbered 6 and report what is left. Once
+# fewer than 100 violations remain the router turns to guide-tile and then
+# stubborn-tile passes; a stubborn-tile pass 7 at ten threads grew past
+# 48 GB and was killed for memory on this 47 GB machine, and the ECO rounds'
+# routes repair what the route leaves. The ECO's routes stop at pass 10: a
+# pass 11 ran as a stubborn-tile pass and was killed at 49 GB.
+set last_pass [dict get {route 6 eco 10 eco2 10 eco3 10 eco4 10} $step]
 detailed_route -output_drc $results/reports/${output}_drc.rpt -droute_end_iter $last_pass -verbose 1
 check_antennas
 write_db $results/$output.odb
