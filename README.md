@@ -13,9 +13,10 @@ levels after the freeze: page invalidations queue behind waiting installs, walks
 miss queue oldest first, and the DMA handshakes close as soon as `rst_n` falls. Both levels
 are being laid out again from synthesis on that RTL (record "Repair round"). The partition's
 figures below come from its whole sign-off run on that run's final database (flow of commit
-86cbd0b). The top has reached only its global route on that RTL, so its layout rows read
-"not run" (the twelfth pass of the earlier RTL, record "khamsin_tbu twelfth pass", is the last
-complete top layout). The function rows come from the sign-off runs of commit 86cbd0b.
+86cbd0b). The top has reached its detailed route on that RTL (flow of commit 6a90dba), so
+its layout rows read "not run" (the twelfth pass of the earlier RTL, record "khamsin_tbu
+twelfth pass", is the last complete top layout). The function rows come from the sign-off
+runs of commit 86cbd0b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +30,7 @@ complete top layout). The function rows come from the sign-off runs of commit 86
 | Partition slew | 0.32 ns | worst 0.313 ns | signoff tbu_port |
 | Partition IR drop | 0.6% | 0.37% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
-| Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um | flow log `top_floorplan` |
+| Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um, north band 25.68 um | flow log `top_floorplan` |
 | Top setup and hold | slack at least 0 | not run on this RTL | |
 | Top IR drop | 2.0% | not run on this RTL | |
 | Flat IR, both levels | 3% at 1.15 x virus | not run on this RTL | |
@@ -111,11 +112,16 @@ its whole sign-off run reading SIGNOFF PASS (setup +0.5 ps at SS, hold +7.4 ps).
 
 Open:
 
-- The top on the repaired RTL has been built through global route. It reads -23.1 ps setup
-  (-119.2 ps in all) and +12.0 ps hold at SS there, with a global-route overflow of 4,950 and
-  148 pins over a slew or capacitance limit, which the ECO rounds are there to repair. Its
-  detailed route, the four ECO rounds, the final stage, GDS, hand-off views, the whole
-  sign-off run and the project's checks on its netlists have not run. Power, IR and flat IR
+- The top on the repaired RTL has been built through detailed route. The partitions now
+  stand 56 rows above the core's south edge, which leaves 25.68 um for the north band under
+  the hub; the centred array left 20.28 um there, and its route ended at 218 violations, 164
+  of them in the hub. On the new floorplan global route reads +22.3 ps setup and +12.0 ps
+  hold at SS, with an overflow of 4,869 (none in the north band) and 168 pins over a slew or
+  capacitance limit, which the ECO rounds are there to repair. The detailed route stops after
+  pass 6 at 42 violations, 37 of them on VDD or VSS and 27 on M3 in the north band; a pass 7
+  ran as a stubborn-tile pass and was killed for memory. The four ECO rounds, the final
+  stage, GDS, hand-off views, the whole sign-off run and the project's checks on its netlists
+  have not run. Power, IR and flat IR
   at the virus window therefore have no figure yet, and neither do the top's LEF, Liberty
   views and pin order, whose rules ran only on a placed partition.
 - The ECO rounds hold the layout repairs (rail ties, guides) rather than the grid stage and
