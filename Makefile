@@ -7,6 +7,7 @@ SHELL := /bin/bash
 -include flow/checks.mk
 -include flow/backend_port.mk
 -include flow/backend_top.mk
+-include flow/formal.mk
 
 .PHONY: help ci model function-port function-top restamp
 
@@ -15,6 +16,7 @@ help:
 	@echo "make model          Murphi models of the walker channel and the partition pipeline"
 	@echo "make function-port  design, bench and mutants of tbu_port"
 	@echo "make function-top   design, bench and mutants of khamsin_tbu"
+	@echo "make formal         proofs of the mutants that no input shows"
 	@echo "make restamp        after a fresh checkout: unchanged files get the dates the build saw"
 
 # Checks run on every landing

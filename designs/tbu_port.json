@@ -38,9 +38,9 @@
       "+test=drain",
       "+test=queue_full,walk_order",
       "+test=fault_storm",
-      "+test=faults",
+      "+test=faults,context_slots",
       "+test=reset",
-      "+test=bist",
+      "+test=bist,bist_clear",
       "+test=case_a",
       "+test=case_b,page_stream",
       "+test=random +seed=1"

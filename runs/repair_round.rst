@@ -57,11 +57,37 @@ the two edges before its own reset acts pops one whose request is never answered
 Function checks on commit 86cbd0b: the partition's sign-off run reads bench 15 of 15,
 coverage 100% of lines and 99.5% of branches, and mutants 28 of 30 and 20 of 20. The top's
 reads bench 16 of 16, coverage 99.5% of lines and 97.8% of branches, and mutants 29 of 30
-and 19 of 20. The new control survivor holds ``bist_running`` at 0 on the page queue's push;
-it only records again a drain mark that is already recorded while the March test runs, and
-no input was found that shows it. All 15 Murphi variants gave their expected result on the
+and 19 of 20 (the survivors are described below). All 15 Murphi variants gave their expected result on the
 merged pipeline model (protocol models, Results). A clean-clone CI run on commit 86cbd0b
 passed 5 of 5.
+
+Mutant survivors
+----------------
+
+Two partition mutants survived the benches of commit 86cbd0b. One holds bit 3 of context 53's
+VM slot at 1 (so its stage-2 rights come from slot 61); the ``faults`` test accepted any of
+several valid translations for its pages. The other inverts bit 4 of the valid array's write
+address, so BIST clears set 62 in place of set 46 for one way, and the entry stays valid
+through BIST. Two partition tests now catch them: ``context_slots`` gives every S2 row rights
+that encode its own slot and reads each context's slot back through an execute, with the
+slots in order and then complemented, and ``bist_clear`` fills all 256 ways, runs BIST and
+requires a lookup of tag 0 in every set to walk. They run in the bench entries
+``+test=faults,context_slots`` and ``+test=bist,bist_clear``. The function run
+``signoff run signoff/tbu_port.toml --only lock,design,bench,coverage,mutants -j 4`` then read
+bench pass, coverage 100% of lines and 99.5% of branches, and mutants 30 of 30 and 20 of 20
+(246 s). On a mutated copy, ``context_slots`` failed with "context 53 page 1 answered rights
+111, expected rights 101 of VM slot 53" and ``bist_clear`` with "ctx 0 vpn 00000002e answered
+from the TLB".
+
+The top's function run on the same tree (51 min at four jobs) read the same figures as
+before, 29 of 30 and 19 of 20. The first survivor holds the idle state's case match at 0 in
+the logic of ``bist_done``, and ``make formal`` proves it equivalent (sby, k-induction, about
+2 s). The second, ``bist_running`` held at 0 on the page queue's push, queues a page
+invalidation that the March test has already recorded. A scratch simulation of a mutated
+partition copy (not kept) sent page invalidations in the last two cycles of the March test,
+held one context-fault response with ``rsp_ready`` low and sent one more invalidation: the
+last ``invalidate_done`` came 8 cycles after ``rsp_ready`` rose, against 6 on the design.
+The interface specification sets no latency for ``invalidate_done``, so it stays a survivor.
 
 Partition
 ---------

@@ -20,6 +20,9 @@ start top-function signoff run signoff/khamsin_tbu.toml --only lock,design,bench
 # Partition flow through placement, floorplan checks, top synthesis and early sign-off
 start flow make --no-print-directory ci-flow NUM_CORES=8
 
+# Proofs of equivalent mutants
+start formal make --no-print-directory formal
+
 # March C- engine on its own
 start bist-unit tb/unit/run_bist_tb.sh
 

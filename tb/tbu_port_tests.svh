@@ -1566,6 +1566,114 @@
     release_walks();
   endtask
 
+  // S2 row whose rights follow the bits of its own VM slot
+  // Entry j grants X always, with R from slot bit 2j and W from slot bit 2j+1,
+  // so an execute with S2 index j reads back two bits of the slot it used.
+  function automatic bit [63:0] slot_rights(bit [5:0] vm);
+    bit [63:0] row = 64'h0000_ffff_ffff_ffff;
+    for (int j = 0; j < 3; j++) row[3 * j +: 3] = {1'b1, vm[2 * j + 1], vm[2 * j]};
+    return row;
+  endfunction
+
+  // Every bit of every context's VM slot, at 0 and at 1
+  task automatic test_context_slots();
+    tb_request probes[$];
+    bit [5:0] probe_vm[$];
+    int probe_index[$];
+    bit [35:0] vpn;
+
+    // Fix the indices of three pages in each context before any walk
+    for (int c = 0; c < 64; c++) begin
+      for (int j = 0; j < 3; j++) pages.set_indices(6'(c), {30'(32'h0c0 + j), 6'(c)}, 4'(c % 16), 4'(j), 3'(c % 8));
+      table_write(TABLE_S1, c, S1_ALL);
+      table_write(TABLE_KEY, c, KEY_ALL);
+      table_write(TABLE_S2, c, slot_rights(6'(c)));
+    end
+    wait_ops("context_slots tables", 12000);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [5:0] flip = pass == 0 ? 6'h00 : 6'h3f;
+
+      // Map context c to VM slot c, then to its complement
+      $display("context_slots: pass %0d, VM slot of context c is c ^ %h", pass, flip);
+      for (int c = 0; c < 64; c++) table_write(TABLE_CONTEXT, c, context_row(1'b1, int'(6'(c) ^ flip)));
+      wait_ops("context_slots mapping", 8000);
+
+      // Execute on each page and read the slot back from the rights
+      probes.delete();
+      probe_vm.delete();
+      probe_index.delete();
+      for (int c = 0; c < 64; c++) begin
+        for (int j = 0; j < 3; j++) begin
+          vpn = {30'(32'h0c0 + j), 6'(c)};
+          probes.push_back(send(page_va(vpn, 12'(pass * 16 + j)), 6'(c), 2'(ACCESS_EXECUTE), 1'b1));
+          probe_vm.push_back(6'(c) ^ flip);
+          probe_index.push_back(j);
+        end
+      end
+      wait_quiet("context_slots lookups", 40000);
+
+      foreach (probes[i]) begin
+        bit [5:0] vm = probe_vm[i];
+        int j = probe_index[i];
+        bit [2:0] expected = {1'b1, vm[2 * j + 1], vm[2 * j]};
+        check(probes[i].answered >= 0 && fault_of(probes[i]) == 4'(FAULT_NONE) && probes[i].response[54:52] == expected,
+              $sformatf("context_slots: context %0d page %0d answered fault %0d rights %b, expected rights %b of VM slot %0d",
+                        probes[i].data[53:48], j, fault_of(probes[i]), probes[i].response[54:52], expected, vm));
+      end
+    end
+    setup_contexts(4, "context_slots tables again");
+  endtask
+
+  // BIST clears every TLB way, with all 256 valid before it
+  task automatic test_bist_clear();
+    bit [35:0] vpns[$];
+    bit [5:0] ctxs[$];
+    bit no_walk[$];
+    bit [35:0] zero_tags[$];
+    bit [5:0] zero_ctxs[$];
+    bit must_walk[$];
+    longint pulses_before;
+    int waited;
+
+    setup_contexts(1, "bist_clear tables");
+
+    // Fill the four ways of every set
+    for (int s = 0; s < 64; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        vpns.push_back(page_in_set(s, w, 5));
+        ctxs.push_back(6'd0);
+        no_walk.push_back(1'b0);
+      end
+    end
+    warm_pages(vpns, ctxs, "bist_clear warm");
+    probe_pages(vpns, ctxs, no_walk, "bist_clear resident");
+    $display("bist_clear: %0d ways valid, starting BIST at cycle %0d", vpns.size(), cycle);
+
+    // Run BIST on the full TLB
+    top_queue.push_back(bist_message());
+    pulses_before = bist_pulses;
+    waited = 0;
+    while (bist_pulses == pulses_before && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    check(bist_pulses == pulses_before + 1, "bist_clear: no bist_done");
+    check(bist_fail === 5'd0, "bist_clear: BIST failed");
+    $display("bist_clear: bist_done at cycle %0d, looking up tag 0 in every set", last_bist_pulse);
+
+    // Look up tag 0 in every set
+    // A clean March test leaves every tag row at zero, so a way that kept its
+    // valid flop through BIST would match these pages and answer from the TLB.
+    setup_contexts(1, "bist_clear tables again");
+    for (int s = 0; s < 64; s++) begin
+      zero_tags.push_back({30'd0, 6'(s)});
+      zero_ctxs.push_back(6'd0);
+      must_walk.push_back(1'b1);
+    end
+    probe_pages(zero_tags, zero_ctxs, must_walk, "bist_clear after BIST");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "virus": test_virus();
@@ -1578,6 +1686,8 @@
       "faults": test_faults();
       "reset": test_reset();
       "bist": test_bist();
+      "bist_clear": test_bist_clear();
+      "context_slots": test_context_slots();
       "case_a": test_case_a();
       "case_b": test_case_b();
       "page_stream": test_page_stream();

@@ -38,7 +38,7 @@ runs of commit 86cbd0b.
 | Top slew | 0.32 ns | not run on this RTL | |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
-| Mutants, partition | 26/30, 14/20 | 28/30, 20/20 | signoff mutants |
+| Mutants, partition | 26/30, 14/20 | 30/30, 20/20 | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 19/20 | signoff mutants |
 | Flat timing, func at SS | slack at least 0 | not run on this RTL | `make flat-timing` |
 
@@ -51,8 +51,8 @@ checks. Every open item stands in signoff/pending; the figures are in runs/signo
 
 It runs the function checks of both levels (design, bench, coverage and mutants), the
 partition flow through placement with its floorplan checks, pin-order test and early
-sign-off, the top's synthesis with early sign-off, the BIST unit test and the scan-path
-check on its small netlists, side by side. `.ci/run` calls it.
+sign-off, the top's synthesis with early sign-off, the mutant proofs (`make formal`), the
+BIST unit test and the scan-path check on its small netlists, side by side. `.ci/run` calls it.
 `make model` runs the Murphi models (outside CI, needs the Debian package rumur).
 
 ## Back end
@@ -154,6 +154,18 @@ them only the Murphi pipeline model checks it. At MISS_DEPTH 24 the partition be
 `queue_full` test fails with either walk pick, because its pages repeat after eight misses;
 the benches build only the shipped depth of 8 (sign-off overrides no parameter). The earlier
 RTL fails the partition's `page_stream` test only with its first page invalidations staggered
-as the test sends them. One top control mutant survives (`bist_running` held at 0 on the page
-queue's push), for which no input was found that shows it. No bench checks `rsp_ready` into a partition while its port holds
+as the test sends them. No bench checks `rsp_ready` into a partition while its port holds
 `rsp_valid` at 0 in reset, since the port shows nothing then.
+
+Two top mutants survive. One holds the idle state's case match at 0 in the logic of
+`bist_done` (tbu_port_bist_control.sv), so an engine done pulse while idle would also pulse
+`bist_done`. `make formal` proves it equivalent by k-induction on the controller and its March
+engine, with every other input free: the engine starts, runs and ends only in the run state.
+The same check fails once the engine's done pulse is made a free input, as sign-off's own
+proof sees it, which shows the check can fail. The other holds `bist_running` at 0 on the page
+queue's push. A page invalidation that arrives while the March test runs is then queued as
+well as recorded, reaches P4 a second time and closes an extra drain epoch. A scratch
+simulation of a mutated copy showed the last `invalidate_done` two cycles later than the
+design's (8 cycles after `rsp_ready` rose, against 6), and no pulse early, lost or out of
+order. The interface specification sets no latency for `invalidate_done`, so no bench check
+written from it fails on this mutant.
