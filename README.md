@@ -16,7 +16,8 @@ figures below come from its whole sign-off run on that run's final database (flo
 86cbd0b). The top has reached its detailed route on that RTL (flow of commit 6a90dba), so
 its layout rows read "not run" (the twelfth pass of the earlier RTL, record "khamsin_tbu
 twelfth pass", is the last complete top layout). The function rows come from the sign-off
-runs of commit 86cbd0b.
+runs of commit 86cbd0b, but for the partition's mutant row, which comes from its function run
+on commit cd2b71e, the commit that adds two partition tests.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
