@@ -79,13 +79,13 @@ if {$step in {eco eco2 eco3 eco4} && [info exists ::env(ECO_NO_ACCESS)] && $::en
   }
   puts "top_droute: wires of $cleared nets destroyed around [llength $pins] pins without access"
 }
-# Stop the route after the pass numbered 6 and report what is left. Once
+# Stop every route after the pass numbered 6 and report what is left. Once
 # fewer than 100 violations remain the router turns to guide-tile and then
-# stubborn-tile passes; a stubborn-tile pass 7 at ten threads grew past
-# 48 GB and was killed for memory on this 47 GB machine, and the ECO rounds'
-# routes repair what the route leaves. The ECO's routes stop at pass 10: a
-# pass 11 ran as a stubborn-tile pass and was killed at 49 GB.
-set last_pass [dict get {route 6 eco 10 eco2 10 eco3 10 eco4 10} $step]
+# stubborn-tile passes, and at ten threads a stubborn-tile pass grows past
+# 48 GB on this 47 GB machine (pass 7 of the route, pass 8 of the first ECO
+# round's route, both killed for memory). The next round and the final
+# stage's trim of grid vias take what is left.
+set last_pass 6
 detailed_route -output_drc $results/reports/${output}_drc.rpt -droute_end_iter $last_pass -verbose 1
 check_antennas
 write_db $results/$output.odb
