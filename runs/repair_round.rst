@@ -248,10 +248,46 @@ its 42 violations 32 are shorts and 9 spacing; 37 involve VDD or VSS, 27 lie on 
 north band at x 200 to 350 um, and 4 are on ``clk_tap3_net``. The ECO rounds' routes start
 from them.
 
+First ECO round
+---------------
+
+``make eco-top`` at ten threads. Extraction took 43 s. The edit session (336 s, 3.4 GB) read
+-15.42 ps setup and -0.81 ps hold at SS on the routed database's own extraction, 38 ps below
+the global route's estimate. It resized 26 cells for setup and 17 slew drivers, inserted 14
+hold buffers, and then read +1.23 ps setup and +10.02 ps hold before routing. 30 long-wire
+buffers stayed over the slew limit at every size (``wire3638`` the worst, at 550.6 ps), and 43
+nets near the limit were guided straight over their partition on M7. Rail ties on M3 across
+the top 3.3 um of each rail (50 for VDD, 50 for VSS) and the cells within 2 um of an edit
+left the wires of 4,105 nets to route again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Result
+   * - 1
+     - stopped in pass 0 on DRT-1231 at ``u_fill_distribution.u_message.q[78]``'s SE pin
+       (929 s); the recipe names the pin for the next start
+   * - 2
+     - killed for memory in pass 1 (2,702 s, 21.7 GB) while the top's function checks ran
+       beside it
+   * - 3
+     - its pass 8 ran as a stubborn-tile pass and was killed for memory at 49 GB
+       (violations 10833 899 658 176 92 38 30 30 for passes 0 to 7)
+   * - 4
+     - stopped after pass 6, as every route now does (``top_droute.tcl``): 30 violations,
+       4,579 s, 41.0 GB at most
+
+Starts 2 to 4 were run by hand with the first start's pin in ``ECO_NO_ACCESS_eco``, the
+command that the recipe itself builds for its second start. Of the 30 violations 23 are
+shorts, 6 spacing and one a recheck; 25 involve VSS or VDD, 4 ``clk_tap3_net``. 16 lie in
+the hub at x 260 to 295 um and y 275 to 298 um, and most of the rest in the channel between
+the partition rows.
+
 Not run
 -------
 
-The top's four ECO rounds, final stage, GDS and hand-off views, its whole
+The top's second to fourth ECO rounds, final stage, GDS and hand-off views, its whole
 sign-off run, and the project's checks on its netlists (scan shift, scan paths, four-state,
 BIST, flat timing, flat IR, targets). The power and IR figures at the virus window and the
 checks of the top's LEF, Liberty views and pin order wait for them.

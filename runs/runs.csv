@@ -96,3 +96,6 @@ khamsin_tbu_cts_repair_round,clock tree (array 56 rows above the south edge; 411
 khamsin_tbu_grt_repair_round,global route (array 56 rows above the south edge; 10 threads; 1517 s),0.02230,0,0.01203,4869,,
 khamsin_tbu_route_repair_round_first_start,detailed route (array 56 rows above the south edge; killed for memory in stubborn-tile pass 7; 4405 s),,,,,42,
 khamsin_tbu_route_repair_round,detailed route (array 56 rows above the south edge; stops after pass 6; 4086 s),,,,,42,
+khamsin_tbu_eco_edit_repair_round,first ECO round's edits (before routing; 336 s),0.00123,,0.01002,,,
+khamsin_tbu_eco_route_repair_round_start3,first ECO round's route (stubborn-tile pass 8 killed for memory at 49 GB),,,,,30,
+khamsin_tbu_eco_route_repair_round,first ECO round's route (stops after pass 6; 4579 s; 41.0 GB),,,,,30,
