@@ -148,6 +148,12 @@ PASS with 28 checks passed and 6 not applicable:
    * - power
      - 48.41 mW
      - 48.38 mW
+
+After the two partition tests of the mutant survivors were added (commit cd2b71e), the whole
+sign-off run ``signoff run signoff/tbu_port.toml -j 4`` on commit f192c73 read SIGNOFF PASS
+with 29 checks passed and 5 not applicable (about 24 minutes, beside the top's second ECO route). The
+record check, which was not applicable before, now passes its 18 items, and every figure
+equals the one above; its mutants check reads 30 of 30 and 20 of 20.
    * - wire
      - 230,047 um
      - 234,118 um

@@ -43,8 +43,8 @@ on commit cd2b71e, the commit that adds two partition tests.
 | Mutants, top | 26/30, 14/20 | 29/30, 19/20 | signoff mutants |
 | Flat timing, func at SS | slack at least 0 | not run on this RTL | `make flat-timing` |
 
-The whole sign-off run of the partition (`make signoff-port`) reads SIGNOFF PASS with 28
-checks. Every open item stands in signoff/pending; the figures are in runs/signoff.csv.
+The whole sign-off run of the partition (`make signoff-port`) on commit f192c73 reads SIGNOFF
+PASS with 29 checks. Every open item stands in signoff/pending; the figures are in runs/signoff.csv.
 
 ## Test command
 
