@@ -290,10 +290,36 @@ shorts, 6 spacing and one a recheck; 25 involve VSS or VDD, 4 ``clk_tap3_net``. 
 the hub at x 260 to 295 um and y 275 to 298 um, and most of the rest in the channel between
 the partition rows.
 
+Second ECO round
+----------------
+
+The second round ran by hand in the recipe's three steps (extraction 37 s, edits 138 s,
+route), beside a clean-clone CI run for the edits. On the first round's routed database it
+read -3.48 ps setup and +9.76 ps hold at SS, and after its edits +5.62 ps and +10.12 ps. It
+resized one slew driver and 11 cells in all; seven long-wire buffers stayed over the slew
+limit at every size. It guided both nets that run through a partition below M7 anew and 10
+of 13 more nets near the slew limit up a channel, and destroyed the wires of 949 nets.
+
+Its route's first start stopped on DRT-1231 at
+``u_column2.g_message[0].u_message_fifo.g_entry[1].u_entry.q[54]``'s SE pin (829 s), and the
+recipe's second start ended after pass 6 at 26 violations (3,479 s, 22.1 GB at most):
+
+.. code-block:: none
+
+    pass  0     1    2    3   4   5   6
+    viol  5312  265  196  44  27  26  26
+
+All 26 lie on M3 but one recheck on M2: 20 shorts and 5 spacing violations between a signal
+and VDD (9) or VSS (16), each a box of about 18 x 34 nm at a grid via stack's M3 pad. 20 lie
+in the north band (14 of them in the hub, at x 260 to 296 um) and 6 in the channel between
+the partition rows. The first round's
+route had left 30 at nearly the same places. The final stage takes out such stacks
+(``top_pdn_trim.tcl``).
+
 Not run
 -------
 
-The top's second to fourth ECO rounds, final stage, GDS and hand-off views, its whole
+The top's third and fourth ECO rounds, final stage, GDS and hand-off views, its whole
 sign-off run, and the project's checks on its netlists (scan shift, scan paths, four-state,
 BIST, flat timing, flat IR, targets). The power and IR figures at the virus window and the
 checks of the top's LEF, Liberty views and pin order wait for them.

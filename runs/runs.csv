@@ -99,3 +99,5 @@ khamsin_tbu_route_repair_round,detailed route (array 56 rows above the south edg
 khamsin_tbu_eco_edit_repair_round,first ECO round's edits (before routing; 336 s),0.00123,,0.01002,,,
 khamsin_tbu_eco_route_repair_round_start3,first ECO round's route (stubborn-tile pass 8 killed for memory at 49 GB),,,,,30,
 khamsin_tbu_eco_route_repair_round,first ECO round's route (stops after pass 6; 4579 s; 41.0 GB),,,,,30,
+khamsin_tbu_eco2_edit_repair_round,second ECO round's edits (before routing; 138 s),0.00562,,0.01012,,,
+khamsin_tbu_eco2_route_repair_round,second ECO round's route (second start; stops after pass 6; 3479 s; 22.1 GB),,,,,26,
