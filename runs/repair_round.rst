@@ -316,10 +316,28 @@ the partition rows. The first round's
 route had left 30 at nearly the same places. The final stage takes out such stacks
 (``top_pdn_trim.tcl``).
 
+Third ECO round
+---------------
+
+``make eco3-top`` (extraction 44 s, edits 153 s). On the second round's routed database it
+read +2.32 ps setup and +9.07 ps hold at SS. Its timing repair came first and inserted 8 hold
+buffers. The 33 slew upsizes after it then left -1.48 ps of hold on the scan input of
+``u_fault_log.g_offer[0].u_offer.q[12]``, with setup at +2.96 ps, because the edits repair
+hold only ahead of the upsizes. The fourth round's repair reads its own extraction and must
+take this up. The edits destroyed the wires of 4,307 nets, and the route ended after pass 6
+at 31 violations with no DRT-1231 (4,395 s, 28.8 GB at most):
+
+.. code-block:: none
+
+    pass  0      1     2    3    4   5   6
+    viol  13582  1049  653  151  79  47  31
+
+26 of them involve VDD or VSS; 23 lie on M3, 6 on M6 and 2 on M7.
+
 Not run
 -------
 
-The top's third and fourth ECO rounds, final stage, GDS and hand-off views, its whole
+The top's fourth ECO round, final stage, GDS and hand-off views, its whole
 sign-off run, and the project's checks on its netlists (scan shift, scan paths, four-state,
 BIST, flat timing, flat IR, targets). The power and IR figures at the virus window and the
 checks of the top's LEF, Liberty views and pin order wait for them.

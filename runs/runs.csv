@@ -101,3 +101,5 @@ khamsin_tbu_eco_route_repair_round_start3,first ECO round's route (stubborn-tile
 khamsin_tbu_eco_route_repair_round,first ECO round's route (stops after pass 6; 4579 s; 41.0 GB),,,,,30,
 khamsin_tbu_eco2_edit_repair_round,second ECO round's edits (before routing; 138 s),0.00562,,0.01012,,,
 khamsin_tbu_eco2_route_repair_round,second ECO round's route (second start; stops after pass 6; 3479 s; 22.1 GB),,,,,26,
+khamsin_tbu_eco3_edit_repair_round,third ECO round's edits (before routing; hold missed after the slew upsizes; 153 s),0.00296,,-0.00148,,,
+khamsin_tbu_eco3_route_repair_round,third ECO round's route (stops after pass 6; 4395 s; 28.8 GB),,,,,31,

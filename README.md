@@ -13,7 +13,7 @@ levels after the freeze: page invalidations queue behind waiting installs, walks
 miss queue oldest first, and the DMA handshakes close as soon as `rst_n` falls. Both levels
 are being laid out again from synthesis on that RTL (record "Repair round"). The partition's
 figures below come from its whole sign-off run on that run's final database (flow of commit
-86cbd0b). The top has passed its second ECO round on that RTL (flow of commit 7b7808c), so
+86cbd0b). The top has passed its third ECO round on that RTL (flow of commit 7b7808c), so
 its layout rows read "not run" (the twelfth pass of the earlier RTL, record "khamsin_tbu
 twelfth pass", is the last complete top layout). The function rows come from the sign-off
 runs of commit 86cbd0b, but for the partition's mutant row, which comes from its function run
@@ -113,7 +113,7 @@ its whole sign-off run reading SIGNOFF PASS (setup +0.5 ps at SS, hold +7.4 ps).
 
 Open:
 
-- The top on the repaired RTL has been built through its second ECO round. The partitions now
+- The top on the repaired RTL has been built through its third ECO round. The partitions now
   stand 56 rows above the core's south edge, which leaves 25.68 um for the north band under
   the hub; the centred array left 20.28 um there, and its route ended at 218 violations, 164
   of them in the hub. On the new floorplan global route reads +22.3 ps setup and +12.0 ps
@@ -123,7 +123,9 @@ Open:
   42 violations. The first ECO round read -15.4 ps setup on the routed database, +1.2 ps after
   its edits, and its route ends at 30 violations. The second round read -3.5 ps and then
   +5.6 ps, and its route ends at 26, all but one between a signal and a grid via stack's M3
-  pad. The third and fourth ECO rounds, the final stage (whose trim of grid via stacks took out
+  pad. The third round's route ends at 31, and its slew upsizes, which follow its hold
+  repair, left -1.5 ps of hold on one scan input for the fourth round to repair. The fourth
+  ECO round, the final stage (whose trim of grid via stacks took out
   the twelfth pass's last shorts against them), GDS, hand-off views, the whole sign-off run and the project's checks on its
   netlists have not run. Power, IR and flat IR at the virus window therefore have no figure
   yet, and neither do the top's LEF, Liberty views and pin order, whose rules ran only on a
