@@ -55,6 +55,15 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(STAGES)/top_droute.tcl $(STAGES
 # next start (top_droute.tcl), and the recipe below adds them itself.
 ECO_SCOPE ?= timing
 
+# On this layout the first and second rounds' routes stop in pass 0 on a
+# scan-enable pin with no access point (DRT-1231), the first round's at
+# u_fill_distribution's message register, the second's in column 2's
+# message FIFO (record "Repair round", sections "First ECO round" and
+# "Second ECO round"). Each is named here, so that the route's first start
+# is the start that the recipe below would make second.
+export ECO_NO_ACCESS_eco ?= u_fill_distribution.u_message.q\[78\]/SE
+export ECO_NO_ACCESS_eco2 ?= u_column2.g_message\[0\].u_message_fifo.g_entry\[1\].u_entry.q\[54\]/SE
+
 # The ECO's detailed route, started again up to three times: a start that
 # stops on a pin with no access point (DRT-1231) adds the pin to
 # ECO_NO_ACCESS for the next, and its log is kept beside the next one's.
@@ -119,10 +128,14 @@ $(TOP_DIR)/5_9_eco4.odb: $(TOP_DIR)/5_7_eco3.odb $(TOP_SDC) $(STAGES)/top_eco.tc
 	$(call top_eco_route,eco4)
 
 # Grid via stacks left against signals taken out, fill, netlist, parasitics
-# and final timing, on the fourth ECO round's routed database
-# (TOP_FINAL_FROM=5_7_eco3 takes the third round's, 5_5_eco2 the second's,
-# 5_3_eco the first's, 5_route the route without the ECO)
-TOP_FINAL_FROM ?= 5_9_eco4
+# and final timing, on the second ECO round's routed database
+# (TOP_FINAL_FROM=5_9_eco4 takes the fourth round's, 5_7_eco3 the third's,
+# 5_3_eco the first's, 5_route the route without the ECO). The third and
+# fourth rounds stay outside the chain: on this floorplan 25 of the 26
+# violations that the second round's route leaves lie between a signal and
+# a grid via stack's pad, which the trim takes out, and the third round's
+# slew upsizes left a hold miss (record "Repair round")
+TOP_FINAL_FROM ?= 5_5_eco2
 final-top: $(TOP_DIR)/6_final.odb
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
   $(TOP_DIR)/$(TOP_FINAL_FROM).odb \
