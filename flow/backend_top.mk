@@ -61,8 +61,8 @@ ECO_SCOPE ?= timing
 # message FIFO (record "Repair round", sections "First ECO round" and
 # "Second ECO round"). Each is named here, so that the route's first start
 # is the start that the recipe below would make second.
-export ECO_NO_ACCESS_eco ?= u_fill_distribution.u_message.q\[78\]/SE
-export ECO_NO_ACCESS_eco2 ?= u_column2.g_message\[0\].u_message_fifo.g_entry\[1\].u_entry.q\[54\]/SE
+export ECO_NO_ACCESS_eco ?= u_fill_distribution.u_message.q\[78\]$$_SDFF_PP0_/SE
+export ECO_NO_ACCESS_eco2 ?= u_column2.g_message\[0\].u_message_fifo.g_entry\[1\].u_entry.q\[54\]$$_DFF_P_/SE
 
 # The ECO's detailed route, started again up to three times: a start that
 # stops on a pin with no access point (DRT-1231) adds the pin to
