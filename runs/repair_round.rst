@@ -334,10 +334,135 @@ at 31 violations with no DRT-1231 (4,395 s, 28.8 GB at most):
 
 26 of them involve VDD or VSS; 23 lie on M3, 6 on M6 and 2 on M7.
 
+Rebuild on a new machine, to the final stage
+--------------------------------------------
+
+The machine was replaced between sessions and the build folder was lost with it. Both levels
+were built again from committed files in a clean build folder (commit e74f8b8: the partition's
+flow is that of commit f192c73; the top's chain differs from the runs above only where named
+below), at the thread counts of the records, eight for the partition and ten for the top. Each
+stage read the figures of the runs above, in less time.
+
+Partition: ``make backend-port`` (synthesis 113 s, placement 179 s, clock tree and repair
+53 + 400 s, global route 294 s, detailed route 1,678 s, ECO 14 + 834 s, final 65 s, GDS 8 s,
+three views 27 to 29 s each). Its final stage read +0.8 ps setup at SS and +7.5 ps hold at
+FF, as before. The whole sign-off run (``signoff run signoff/tbu_port.toml -j 4 --out
+build/signoff/tbu_port``) reads SIGNOFF PASS with 29 checks passed and 5 not applicable, and
+its record check passes 18 of 18 with every figure as above (setup +0.529 ps, hold +7.443
+ps, 32,181 cells, 48.381 mW). On its netlist (``layout/final.v``) ``make scan-shift-port``
+passes (4 chains, 5,079 flops, 83 s of simulation), and ``make bist-netlist`` and ``make
+fourstate-final`` pass with their run lists cut to the partition.
+
+The top's chain now stops at the second ECO round: the final stage takes its routed database
+(``TOP_FINAL_FROM=5_5_eco2``), and both ECO routes are given their known DRT-1231 pins ahead
+(``ECO_NO_ACCESS_eco``, ``ECO_NO_ACCESS_eco2`` in the recipe), so each route's first start is
+the start that the recipe made second above. The third and fourth rounds stay in the tree as
+``make eco3-top`` and ``make eco4-top``, outside the chain; the third ran at commit 7b7808c
+(section "Third ECO round"), and the fourth has not run on this floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures at SS (flow's own), against the runs above
+   * - synthesis, floorplan, grid, placement
+     - 35, 8, 159, 73
+     -
+   * - clock tree
+     - 216
+     - -13.57 ps setup, +14.95 ps hold: the same
+   * - global route
+     - 1,579
+     - +22.30 ps setup, +12.03 ps hold: the same
+   * - detailed route
+     - 2,646 (27.4 GB)
+     - violations after passes 0 to 6: 18904 3042 2338 293 83 42 42, the same
+   * - first ECO round
+     - 18 + 129 + 2,795 (40.9 GB)
+     - -15.42 / -0.81 ps before the edits, the same; wires of 4,105 nets destroyed; route
+       10833 899 658 176 92 38 30, the series of the fourth start above
+   * - second ECO round
+     - 20 + 75 + 1,867 (22.1 GB)
+     - -3.48 / +9.76 ps before the edits and +5.62 / +10.12 ps after, the same; route
+       5312 265 196 44 27 26 26, the same
+   * - final, GDS
+     - 67, 9
+     - +7.33 ps setup, +9.45 ps hold; 4 pins over the slew limit
+
+The final stage's trim read 25 of the route's 26 markers as lying against the grid, and took
+out 24 grid via stacks (none kept as its rail's only one). The 26th marker is a recheck on
+M2 of ``u_fault_log.g_entry[0].u_entry.d[68]``, beside that net's short with a VSS stack's
+M3 pad. The four pins over the 320 ps slew limit at SS are ``wire5433/A`` (396.9 ps),
+``u_port0/dn_data[44]`` (356.6 ps), ``wire2871/A`` (341.4 ps) and ``wire2315/A`` (329.0 ps).
+
+Hand-off views, top sign-off and checks
+---------------------------------------
+
+``make backend-top`` then wrote the top's LEF (550 x 300 um, 1,528 pins), a Liberty view a
+corner (21 to 22 s each) and the pin order (1,526 signal pins, 1,252 on the north edge and 274
+on the south), and ``make pictures`` the layout picture (doc/pictures/khamsin_tbu_final.png).
+
+The whole sign-off run of the top (``signoff run signoff/khamsin_tbu.toml -j 10 --record``,
+2,260 s) reads SIGNOFF FAIL with 27 checks passed, electrical and ir failed, and frozen,
+antenna, rebuilt, faults and record not applicable (record wrote its 17 figures to
+``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - 39 of 39; setup +2.789 ps at SS in func, hold +9.452 ps at FF (+13.2 ps at SS)
+   * - electrical
+     - slew: 4 pins over 0.32 ns at SS in both modes, 3 at TT and FF (``wire5433/A`` 0.3969 ns,
+       ``u_port0/dn_data[44]`` 0.3566 ns, ``wire2871/A`` 0.3413 ns, ``wire2315/A`` 0.3290 ns
+       at SS); capacitance and port buffers pass
+   * - power
+     - 395.637 mW in the virus window (1,695 to 4,524 ns), 387.049 mW of it the partitions'
+   * - ir
+     - VDD 2.2476% (15.7 mV at ``dma_pin_buffer_u_port0_rsp_data_9_``, 41.796, 140.13 um)
+       against 2.0%; VSS 1.7763% (12.4 mV, in u_port4)
+   * - routing, drc, lvs
+     - pass: 0 router markers, 0 DRC violations, 822,364 um of signal wire
+   * - bench, coverage, mutants
+     - 16 of 16; 99.5% of lines and 97.8% of branches; 29 of 30 and 19 of 20
+   * - every other check
+     - pass
+
+The four slew pins lie on nets that cross the upper partition row between the north band and
+the channel between the rows. The ECO rounds found no size of the drivers of ``wire5433``
+(``_17_``, 404.3 ps on the first round's route) and ``wire2871`` (``wire2872``, 367.3 ps)
+that brings their loads under the limit; ``wire2315/A`` and ``u_port0/dn_data[44]`` were
+under it on the first round's route and went over on the second's. The VDD hot spot is the
+rail at y = 140.13 um in the channel between the partition rows: its grid via stacks stand
+at x = 36.48 and 47.28 um, and port 0's ``rsp_data`` pin buffers sit on it between them, the
+pattern of the eleventh pass's VSS hot spot (record "khamsin_tbu eleventh pass"). None of the
+24 stacks that the final stage took out lies on that rail. Neither miss is repaired; both
+stand in ``signoff/pending``.
+
+The project's checks on the netlists that the two sign-off runs wrote (``layout/final.v``):
+
+* ``make scan-shift-top``: PASS, 36 chains, 47,505 flops shifted as traced (1,441 s of
+  simulation);
+* ``make scan-paths``: PASS at both levels (36 scan inputs, 32 of 32 partition scan_in pins);
+* ``make fourstate-final`` and ``make bist-netlist``, run as the top's entry alone (the
+  partition's ran before): PASS; BIST ends done on all 40 macros with no fail flag;
+* ``make flat-ir``: PASS, worst 2.585% at 1.15 times the virus power on the top's own VDD,
+  worst partition u_port4's VSS at 2.472% (limit 3.0%);
+* ``make targets``: PASS;
+* ``make fourstate`` (RTL and synthesized netlists of both levels): PASS, 4 of 4 runs;
+* ``make flat-timing``: FAIL in func at SS, setup -0.7 ps (-0.7 ps in all) on the path from
+  ``u_column1.port_rst_n`` through the column's reset buffers into ``u_port3`` to
+  ``u_fault_queue.u_records.valid[1]``; hold +13.2 ps. Shift at SS and FF and func at FF pass.
+  The partition's view does not show this path (one setup value per input pin, with an ideal
+  edge), so the top's slack check passes it. The miss stands in ``signoff/pending`` as a row
+  of the project's own.
+
 Not run
 -------
 
-The top's fourth ECO round, final stage, GDS and hand-off views, its whole
-sign-off run, and the project's checks on its netlists (scan shift, scan paths, four-state,
-BIST, flat timing, flat IR, targets). The power and IR figures at the virus window and the
-checks of the top's LEF, Liberty views and pin order wait for them.
+The third ECO round with a repair of its hold after the slew upsizes, and the fourth round, on
+this floorplan; a repair of the four slew pins and of the VDD rail; ``make signoff`` as one
+command.

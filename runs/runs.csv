@@ -103,3 +103,8 @@ khamsin_tbu_eco2_edit_repair_round,second ECO round's edits (before routing; 138
 khamsin_tbu_eco2_route_repair_round,second ECO round's route (second start; stops after pass 6; 3479 s; 22.1 GB),,,,,26,
 khamsin_tbu_eco3_edit_repair_round,third ECO round's edits (before routing; hold missed after the slew upsizes; 153 s),0.00296,,-0.00148,,,
 khamsin_tbu_eco3_route_repair_round,third ECO round's route (stops after pass 6; 4395 s; 28.8 GB),,,,,31,
+tbu_port_repair_round_rebuild,final (rebuild on a new machine; sign-off PASS with 29 checks),0.0008,0,0.0075,,0,8897
+khamsin_tbu_grt_repair_round_rebuild,global route (rebuild on a new machine; 1579 s),0.02230,0,0.01203,4869,,
+khamsin_tbu_route_repair_round_rebuild,detailed route (rebuild on a new machine; stops after pass 6; 2646 s; 27.4 GB),,,,,42,
+khamsin_tbu_eco_route_repair_round_rebuild,first ECO round's route (rebuild; no-access pin named ahead; 2795 s; 40.9 GB),,,,,30,
+khamsin_tbu_eco2_route_repair_round_rebuild,second ECO round's route (rebuild; no-access pin named ahead; 1867 s; 22.1 GB),,,,,26,

@@ -8,16 +8,17 @@ distribution, the update sequencer, the fault log, BIST control and the register
 
 ![Routed partition](doc/pictures/tbu_port_final.png)
 
+![Top, final layout](doc/pictures/khamsin_tbu_final.png)
+
 The design is not signed off. The repair round (commit 86cbd0b) changed the RTL of both
 levels after the freeze: page invalidations queue behind waiting installs, walks leave the
 miss queue oldest first, and the DMA handshakes close as soon as `rst_n` falls. Both levels
-are being laid out again from synthesis on that RTL (record "Repair round"). The partition's
-figures below come from its whole sign-off run on that run's final database (flow of commit
-86cbd0b). The top has passed its third ECO round on that RTL (flow of commit 7b7808c), so
-its layout rows read "not run" (the twelfth pass of the earlier RTL, record "khamsin_tbu
-twelfth pass", is the last complete top layout). The function rows come from the sign-off
-runs of commit 86cbd0b, but for the partition's mutant row, which comes from its function run
-on commit cd2b71e, the commit that adds two partition tests.
+are laid out again on that RTL, to GDS and hand-off views (record "Repair round"). Every
+figure below comes from one rebuild of both levels from committed files with the flow of
+commit e74f8b8, and from the whole sign-off run of each level on it. The partition's run
+reads SIGNOFF PASS with 29 checks. The top's run reads SIGNOFF FAIL, with 27 checks passed and
+two limits missed: four long nets over the slew limit, and 2.25% of IR drop on one VDD rail
+against 2.0%. Both misses stand in signoff/pending with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,19 +33,20 @@ on commit cd2b71e, the commit that adds two partition tests.
 | Partition IR drop | 0.6% | 0.37% at 48.4 mW | signoff tbu_port |
 | Partition DRC, LVS | clean | clean | signoff tbu_port |
 | Top outline | about 2:1, 50 um grid, channels at most 12 um | 550 x 300 um, channels 11.88 um, north band 25.68 um | flow log `top_floorplan` |
-| Top setup and hold | slack at least 0 | not run on this RTL | |
-| Top IR drop | 2.0% | not run on this RTL | |
-| Flat IR, both levels | 3% at 1.15 x virus | not run on this RTL | |
-| Top routing, LVS, DRC | clean | not run on this RTL | |
-| Top slew | 0.32 ns | not run on this RTL | |
+| Top setup and hold | slack at least 0 | +2.8 ps setup at SS, +9.5 ps hold (FF) | signoff khamsin_tbu |
+| Top IR drop | 2.0% | **missed**: VDD 2.25% (15.7 mV), VSS 1.78%, at 395.6 mW in the virus window | signoff khamsin_tbu |
+| Flat IR, both levels | 3% at 1.15 x virus | worst 2.59% (the top's own VDD); worst partition 2.47% (u_port4, VSS) | `make flat-ir` |
+| Top routing, LVS, DRC | clean | clean (0 router markers, 0 DRC) | signoff khamsin_tbu |
+| Top slew | 0.32 ns | **missed**: 4 pins over at SS, worst `wire5433/A` 0.397 ns | signoff khamsin_tbu |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.5% branches | signoff coverage |
 | Coverage, top | 90% lines and branches | 99.5% lines, 97.8% branches | signoff coverage |
 | Mutants, partition | 26/30, 14/20 | 30/30, 20/20 | signoff mutants |
 | Mutants, top | 26/30, 14/20 | 29/30, 19/20 | signoff mutants |
-| Flat timing, func at SS | slack at least 0 | not run on this RTL | `make flat-timing` |
+| Flat timing, func at SS | slack at least 0 | **missed**: -0.7 ps on one path (hold +13.2 ps); shift and FF pass | `make flat-timing` |
 
-The whole sign-off run of the partition (`make signoff-port`) on commit f192c73 reads SIGNOFF
-PASS with 29 checks. Every open item stands in signoff/pending; the figures are in runs/signoff.csv.
+The sign-off runs were `signoff run signoff/tbu_port.toml -j 4` and `signoff run
+signoff/khamsin_tbu.toml -j 10 --record`; their figures are in runs/signoff.csv. The top's
+missed limits stand in signoff/pending.
 
 ## Test command
 
@@ -71,14 +73,19 @@ BIST unit test and the scan-path check on its small netlists, side by side. `.ci
 | `make restamp` | after a fresh checkout beside a kept build folder: unchanged files get back the dates that the last stage saw (build/restamp.tsv), so make runs again only the stages whose inputs changed |
 
 Stages write their databases and logs under build/. `make signoff` runs outside CI and
-stops on no failure; it reports each at the end. It takes longer than a working session, so
+stops on no failure; it reports each at the end. The top's chain holds three detailed routes,
+the route and two ECO rounds (7,308 s at ten threads in the rebuild, record "Repair round"),
+and the whole rebuild of both levels took about 3.7 hours before its sign-off runs, so
 `make signoff SIGNOFF_FRESH=0` keeps the build folder and, after `make restamp`, goes on from
-the stage a cut-off run reached. The top's chain holds five detailed routes
-(the route and four ECO rounds, over five and a half hours at ten threads in the twelfth
-pass), so on a fresh checkout beside a kept build folder run `make restamp` before any stage
-target, and make goes on from the first stage whose inputs changed. At a fixed thread count
-the stages repeat: the rebuild on a new machine (runs/khamsin_tbu_rebuild.rst) read the
-earlier passes' figures again at each stage it reached.
+the stage a cut-off run reached. On a fresh checkout beside a kept build folder, run `make
+restamp` before any stage target, and make goes on from the first stage whose inputs
+changed. At a fixed thread count the stages repeat: each rebuild on a new machine read the
+earlier runs' figures again at every stage.
+
+The third and fourth ECO rounds (`make eco3-top`, `make eco4-top`, ECO_ROUND 3 and 4 in
+`top_eco.tcl`) stay in the tree outside the chain and CI. The third ran at commit 7b7808c on
+the second round's routed database of this floorplan; the fourth ran last at commit 9334273,
+on the earlier RTL and floorplan.
 
 ## Tools
 
@@ -108,36 +115,40 @@ messages and the record.
 
 Closed: interface specification, plan, integration notes and review table (doc/); reference
 model and both benches; Murphi models (run again on the repaired pipeline); RTL of both
-levels; constraints by level and mode; the partition on the repaired RTL to GDS and views, with
-its whole sign-off run reading SIGNOFF PASS (setup +0.5 ps at SS, hold +7.4 ps).
+levels; constraints by level and mode; both levels on the repaired RTL to GDS, with the
+partition's views and the top's LEF, Liberty view a corner and pin order; the partition's
+whole sign-off run reading SIGNOFF PASS (setup +0.5 ps at SS, hold +7.4 ps). The project's
+checks ran on both levels' final netlists from the sign-off runs and pass: scan shift (36
+chains and 47,505 flops at the top, 4 chains and 5,079 flops in the partition), scan paths,
+four-state after reset, BIST of all 40 macros, flat IR and the floorplan targets. Flat
+timing fails by 0.7 ps (below).
 
 Open:
 
-- The top on the repaired RTL has been built through its third ECO round. The partitions now
-  stand 56 rows above the core's south edge, which leaves 25.68 um for the north band under
-  the hub; the centred array left 20.28 um there, and its route ended at 218 violations, 164
-  of them in the hub. On the new floorplan global route reads +22.3 ps setup and +12.0 ps
-  hold at SS, with an overflow of 4,869 (none in the north band). Every detailed route stops
-  after pass 6, since each stubborn-tile pass after it (pass 7 of the route, pass 8 of the
-  first ECO round's route) grew past the machine's 47 GB and was killed. The route ends at
-  42 violations. The first ECO round read -15.4 ps setup on the routed database, +1.2 ps after
-  its edits, and its route ends at 30 violations. The second round read -3.5 ps and then
-  +5.6 ps, and its route ends at 26, all but one between a signal and a grid via stack's M3
-  pad. The third round's route ends at 31, and its slew upsizes, which follow its hold
-  repair, left -1.5 ps of hold on one scan input for the fourth round to repair. The fourth
-  ECO round, the final stage (whose trim of grid via stacks took out
-  the twelfth pass's last shorts against them), GDS, hand-off views, the whole sign-off run and the project's checks on its
-  netlists have not run. Power, IR and flat IR at the virus window therefore have no figure
-  yet, and neither do the top's LEF, Liberty views and pin order, whose rules ran only on a
-  placed partition.
+- The top's whole sign-off run reads SIGNOFF FAIL on two limits, both in signoff/pending:
+  - Slew: four pins over 0.32 ns at SS, `wire5433/A` 0.397 ns, `u_port0/dn_data[44]`
+    0.357 ns, `wire2871/A` 0.341 ns and `wire2315/A` 0.329 ns (three of them at TT and FF).
+    Each sits on a long net that crosses the upper partition row between the north band and
+    the channel between the rows. For the drivers of `wire5433` and `wire2871` the ECO
+    rounds found no size that brings the load under the limit; the other two loads were under
+    it before the second round's route, and `u_port0/dn_data[44]` is driven by a column's
+    BUFx2 in the north band.
+  - IR drop on VDD: 2.25% (15.7 mV) against 2.0%, at port 0's `rsp_data` pin buffers, which
+    sit on one rail of the channel between the partition rows (41.8, 140.13 um), halfway
+    between that rail's grid via stacks 10.8 um apart. VSS reads 1.78%.
+  - Neither is repaired. A repair needs a third ECO round with its route on the second
+    round's routed database, then the final stage and both sign-off runs again.
+- Flat timing in func at SS fails by 0.7 ps on one path, from `u_column1.port_rst_n` into
+  `u_port3`'s fault queue. The other three flat runs pass. This is the kind of path that the
+  partition's timing view cannot show: the view holds one setup value per input pin, written
+  with an ideal edge, so the top's slack check does not see what a slow edge at that pin
+  costs inside the partition. The partition's own worst setup path (+0.5 ps) starts at
+  `rsp_ready`; flat timing's one failing endpoint lies elsewhere.
 - The ECO rounds hold the layout repairs (rail ties, guides) rather than the grid stage and
-  the global route, which puts over five and a half hours of detailed routing in the top's
-  chain (twelfth pass).
-- The partition's worst setup path (+0.5 ps) starts at `rsp_ready`. The partition's timing
-  view holds one setup value per input pin, written with an ideal edge, so the top's slack
-  check does not see what a slow edge at that pin costs inside the partition (up to 52.5 ps
-  at a 243 ps edge in the earlier layout, record "khamsin_tbu rebuild"). Flat timing sees it.
-- Not run: `make signoff` end to end.
+  the global route, which puts three detailed routes (about two hours here) in the top's
+  chain.
+- `make signoff` has not run end to end as one command: in this rebuild its steps ran one by
+  one, on the same build folder.
 
 Known weaknesses of the verification: the top bench sees an invalidation only at the walker
 port, and the interface specification gives no latency from `walk_fill` to a partition's `dn`.
