@@ -440,7 +440,8 @@ rail at y = 140.13 um in the channel between the partition rows: its grid via st
 at x = 36.48 and 47.28 um, and port 0's ``rsp_data`` pin buffers sit on it between them, the
 pattern of the eleventh pass's VSS hot spot (record "khamsin_tbu eleventh pass"). None of the
 24 stacks that the final stage took out lies on that rail. Neither miss is repaired; both
-stand in ``signoff/pending``.
+stand in ``signoff/pending``, and ``signoff run signoff/khamsin_tbu.toml --only electrical,ir
+-j 6`` with those rows reads electrical and ir OPEN.
 
 The project's checks on the netlists that the two sign-off runs wrote (``layout/final.v``):
 
@@ -458,7 +459,8 @@ The project's checks on the netlists that the two sign-off runs wrote (``layout/
   ``u_fault_queue.u_records.valid[1]``; hold +13.2 ps. Shift at SS and FF and func at FF pass.
   The partition's view does not show this path (one setup value per input pin, with an ideal
   edge), so the top's slack check passes it. The miss stands in ``signoff/pending`` as a row
-  of the project's own.
+  of the project's own (key ``checks/khamsin_tbu``: a row keyed by a configuration's name must
+  name one of its checks).
 
 Not run
 -------
