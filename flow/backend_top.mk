@@ -17,7 +17,7 @@ define top_stage
 	tail -1 $(TOP_DIR)/logs/$(basename $(1))$(3).log
 endef
 
-.PHONY: place-top cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top eco5-top final-top gds-top views-top \
+.PHONY: place-top cts-top grt-top route-top eco-top eco2-top eco3-top eco4-top final-top gds-top views-top \
   pin-order-top backend-top test-pin-order signoff-top-layout
 
 place-top: $(TOP_DIR)/3_place.odb
@@ -126,17 +126,6 @@ $(TOP_DIR)/5_9_eco4.odb: $(TOP_DIR)/5_7_eco3.odb $(TOP_SDC) $(STAGES)/top_eco.tc
 	$(call top_stage,top_eco.tcl,ECO_EXTRACT=1 ECO_ROUND=4,_extract4)
 	$(call top_stage,top_eco.tcl,ECO_SCOPE=$(ECO_SCOPE) ECO_ROUND=4,4)
 	$(call top_eco_route,eco4)
-
-# A fifth round on the second round's routed database (ECO_ROUND=5), in
-# place of the third and fourth: the fourth round's rules, and rail ties
-# across the channel between the partition rows against its VDD hot spot
-eco5-top: $(TOP_DIR)/5_11_eco5.odb
-$(TOP_DIR)/5_11_eco5.odb: $(TOP_DIR)/5_5_eco2.odb $(TOP_SDC) $(STAGES)/top_eco.tcl $(STAGES)/top_reset_removal.tcl \
-  $(STAGES)/top_clock_fix.tcl $(STAGES)/top_dma_guides.tcl $(STAGES)/top_dma_buffers.tcl $(STAGES)/top_droute.tcl $(STAGES)/top_rc.tcl \
-  $(STAGES)/top_eco_layout.tcl $(STAGES)/top_pdn_trim.tcl
-	$(call top_stage,top_eco.tcl,ECO_EXTRACT=1 ECO_ROUND=5,_extract5)
-	$(call top_stage,top_eco.tcl,ECO_SCOPE=$(ECO_SCOPE) ECO_ROUND=5,5)
-	$(call top_eco_route,eco5)
 
 # Grid via stacks left against signals taken out, fill, netlist, parasitics
 # and final timing, on the second ECO round's routed database

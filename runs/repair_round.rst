@@ -462,9 +462,42 @@ The project's checks on the netlists that the two sign-off runs wrote (``layout/
   of the project's own (key ``checks/khamsin_tbu``: a row keyed by a configuration's name must
   name one of its checks).
 
+Fifth ECO round, outside the chain
+----------------------------------
+
+``make eco5-top`` (``ECO_ROUND=5``, commit 7d52d5b) tried both of the top's misses on the
+second round's routed database: the fourth round's rules (slew upsizes only where a load is
+over the limit, with an SLVT step; channel runs on M7 alone; nets routed again near the limit
+added to the long nets; partition inputs with a slow edge at a tight pin in an M7 column of
+their own) and M3 rail ties across the channel between the partition rows, halfway between
+each pair of M7 straps, against the VDD hot spot. It ran by hand with make's ``-o`` on the
+first two rounds' databases, whose scripts the round's commit touches without changing what
+they do for rounds 1 to 4.
+
+* Edits (22 + 320 s): +2.32 ps setup and +9.07 ps hold before, +2.96 ps and +10.36 ps after.
+  ``u_column0._5194_`` went from BUFx2 to BUFx4 (load 356.6 to 258.9 ps); the drivers of
+  ``wire5433``, ``wire2871`` and ``wire2315`` were kept, over the limit at every size.
+  ``_07_`` (``_17_`` to ``wire5433/A``, ``_44_/B`` and ``_18_/A``) has three loads, so no guide
+  took it. 50 ties each for VDD and VSS across the channel's 18 and 19 rails; 346 nets beside
+  them and 1,515 nets in all lost their wires.
+* Route: 2,270 s, 23.5 GB, violations after passes 0 to 6: 6629 465 322 92 28 26 26; 23 of
+  them against the grid, the other three on ``net5302`` alone.
+* Final stage (``TOP_FINAL_FROM=5_11_eco5``, scratch): 23 grid stacks taken out; 91 rail ties
+  taken out over cells with M2 in their layout, among them the VDD tie at x = 41.877 um over
+  the hot spot, since the channel holds the columns' registers; setup -3.20 ps at SS (the
+  path from ``u_clk_reset_sync.reset_stage2`` through ``_44_`` to ``walk_req_valid``), hold
+  +10.24 ps; one pin over the slew limit, ``wire5433/A`` at 411.0 ps.
+
+The round traded three slew pins for a setup miss and left the hot spot's rail without its
+tie, so it was not signed off. Its scripts were taken out of the tree again in the next commit,
+so that the chain's ECO scripts keep the content its databases were built with; the round
+runs at commit 7d52d5b. The build folder's final database is the second round's again. A
+tie at the hot spot needs a place clear of the registers' M2, and ``_07_`` needs its long
+branch split from its other two loads.
+
 Not run
 -------
 
 The third ECO round with a repair of its hold after the slew upsizes, and the fourth round, on
-this floorplan; a repair of the four slew pins and of the VDD rail; ``make signoff`` as one
-command.
+this floorplan; a repair of the slew pins, of the VDD rail and of the flat-timing path that
+reaches sign-off; ``make signoff`` as one command.

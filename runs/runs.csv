@@ -108,3 +108,7 @@ khamsin_tbu_grt_repair_round_rebuild,global route (rebuild on a new machine; 157
 khamsin_tbu_route_repair_round_rebuild,detailed route (rebuild on a new machine; stops after pass 6; 2646 s; 27.4 GB),,,,,42,
 khamsin_tbu_eco_route_repair_round_rebuild,first ECO round's route (rebuild; no-access pin named ahead; 2795 s; 40.9 GB),,,,,30,
 khamsin_tbu_eco2_route_repair_round_rebuild,second ECO round's route (rebuild; no-access pin named ahead; 1867 s; 22.1 GB),,,,,26,
+khamsin_tbu_final_repair_round,final (second ECO round's routed database; 24 grid stacks taken out; sign-off FAIL on slew and IR),0.002789,0,0.009452,,0,
+khamsin_tbu_eco5_edit_repair_round,fifth ECO round's edits (outside the chain; 320 s),0.00296,,0.01036,,,
+khamsin_tbu_eco5_route_repair_round,fifth ECO round's route (outside the chain; 2270 s; 23.5 GB),,,,,26,
+khamsin_tbu_final_eco5_repair_round,final on the fifth round's route (scratch; not signed off; 1 slew pin),-0.00320,-0.00320,0.01024,,,

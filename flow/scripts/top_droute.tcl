@@ -4,8 +4,8 @@ source [file dirname [info script]]/top_corners.tcl
 
 # Route the global route's database, or the ECO's when ROUTE_STEP is eco
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "route"}]
-set input [dict get {route 5_1_grt eco 5_2_eco eco2 5_4_eco2 eco3 5_6_eco3 eco4 5_8_eco4 eco5 5_10_eco5} $step]
-set output [dict get {route 5_route eco 5_3_eco eco2 5_5_eco2 eco3 5_7_eco3 eco4 5_9_eco4 eco5 5_11_eco5} $step]
+set input [dict get {route 5_1_grt eco 5_2_eco eco2 5_4_eco2 eco3 5_6_eco3 eco4 5_8_eco4} $step]
+set output [dict get {route 5_route eco 5_3_eco eco2 5_5_eco2 eco3 5_7_eco3 eco4 5_9_eco4} $step]
 read_db $results/$input.odb
 
 # M8 has no signal tracks in global routing, yet pin access at the north
@@ -51,7 +51,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # reaches those pins afresh. The ninth pass's ECO route stopped in its pass
 # 2 on a scan-enable pin of a miss-arbiter register that the ECO had not
 # touched (DRT-1231).
-if {$step in {eco eco2 eco3 eco4 eco5} && [info exists ::env(ECO_NO_ACCESS)] && $::env(ECO_NO_ACCESS) ne ""} {
+if {$step in {eco eco2 eco3 eco4} && [info exists ::env(ECO_NO_ACCESS)] && $::env(ECO_NO_ACCESS) ne ""} {
   set block [ord::get_db_block]
   set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
   set cleared 0

@@ -3,15 +3,11 @@
 source [file dirname [info script]]/top_corners.tcl
 
 # ECO_ROUND 1 (the default) edits the detailed route's database, 2 the first
-# round's routed database, 3 the second round's, 4 the third round's. Round
-# 5 takes the second round's routed database, as the third does, with the
-# fourth round's rules and rail ties across the channel between the
-# partition rows.
+# round's routed database, 3 the second round's, 4 the third round's
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$round ni {1 2 3 4 5}} { error "top_eco: ECO_ROUND is 1 to 5, not $round" }
+if {$round ni {1 2 3 4}} { error "top_eco: ECO_ROUND is 1 to 4, not $round" }
 lassign [dict get {1 {5_route 5_3_eco_before 5_2_eco} 2 {5_3_eco 5_5_eco2_before 5_4_eco2} \
-  3 {5_5_eco2 5_7_eco3_before 5_6_eco3} 4 {5_7_eco3 5_9_eco4_before 5_8_eco4} \
-  5 {5_5_eco2 5_11_eco5_before 5_10_eco5}} $round] \
+  3 {5_5_eco2 5_7_eco3_before 5_6_eco3} 4 {5_7_eco3 5_9_eco4_before 5_8_eco4}} $round] \
   eco_input eco_spef eco_output
 read_db $results/$eco_input.odb
 
@@ -458,13 +454,9 @@ if {$scope eq "full"} {
       dict set clear_nets $net 1
     }
   }
-  # Rail ties at the north edge (top_eco_layout.tcl), from the fifth round
-  # across the channel between the partition rows too, and the nets beside
+  # Rail ties at the north edge (top_eco_layout.tcl), and the nets beside
   # them routed again
   foreach net [tie_north_rails 3.3] { dict set clear_nets $net 1 }
-  if {$round >= 5} {
-    foreach net [tie_channel_rails] { dict set clear_nets $net 1 }
-  }
   set clear_nets [dict keys $clear_nets]
   puts "top_eco: [dict size $near] cells edited or beside an edited cell"
 }

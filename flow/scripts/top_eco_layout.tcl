@@ -70,35 +70,6 @@ proc boxes_overlap {a b} {
 # the straps and returns the signal nets that any of them would touch.
 proc tie_north_rails {span} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  tie_rails [expr {[$core yMax] - round($span * $dbu)}] [expr {[$core yMax] + $dbu}] \
-    [format "the top %.1f um" $span]
-}
-
-# The fifth round's VDD hot spot (2.248% against 2.0%, second round's
-# routed database) is the same pattern in the channel between the partition
-# rows: port 0's rsp_data pin buffers on the rail at y = 140.13 um, halfway
-# between that rail's stacks at x = 36.48 and 47.28 um. The same ties across
-# the channel's rails, between the top of the lower row and the foot of the
-# upper one.
-proc tie_channel_rails {} {
-  set block [ord::get_db_block]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend rows [list [$box yMin] [$box yMax]]
-  }
-  set rows [lsort -unique -integer -index 0 $rows]
-  if {[llength $rows] != 2} { error "tie_channel_rails: [llength $rows] partition rows, not 2" }
-  tie_rails [lindex $rows 0 1] [lindex $rows 1 0] "the channel between the partition rows"
-}
-
-# Ties across the rails of VDD and VSS that lie wholly between y_lo and y_hi
-# (database units), halfway between each pair of the net's M7 straps
-proc tie_rails {y_lo y_hi label} {
-  set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set m2 [$tech findLayer M2]
@@ -110,16 +81,17 @@ proc tie_rails {y_lo y_hi label} {
   }
   set width [$m3 getWidth]
   set spacing [$m3 getSpacing]
+  set core [$block getCoreArea]
+  set y_floor [expr {[$core yMax] - round($span * $dbu)}]
   set tracks [[$block findTrackGrid $m3] getGridX]
   set first_track [lindex $tracks 0]
   set track_pitch [expr {[lindex $tracks 1] - $first_track}]
-  # A later ECO round finds an earlier round's ties in place and adds none
+  # A second ECO round finds the first round's ties in place and adds none
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $m3 && [$box getDX] == $width && [$box getDY] > $dbu
-            && [$box yMin] >= $y_lo - $dbu && [$box yMax] <= $y_hi + $dbu} {
-          puts "top_eco: rail ties already in place across $label, none added"
+        if {![$box isVia] && [$box getTechLayer] eq $m3 && [$box getDX] == $width && [$box getDY] > $dbu} {
+          puts "top_eco: rail ties already in place, none added"
           return {}
         }
       }
@@ -136,7 +108,7 @@ proc tie_rails {y_lo y_hi label} {
       foreach box [$swire getWires] {
         if {[$box isVia]} continue
         set layer [$box getTechLayer]
-        if {$layer eq $m2 && [$box getDX] > 100 * $dbu && [$box yMin] >= $y_lo && [$box yMax] <= $y_hi} {
+        if {$layer eq $m2 && [$box getDX] > 100 * $dbu && [$box yMin] >= $y_floor} {
           lappend rails [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
         }
         if {$layer eq $m7 && [$box getDY] > 100 * $dbu} {
@@ -145,7 +117,7 @@ proc tie_rails {y_lo y_hi label} {
       }
     }
     if {[llength $rails] < 2 || [llength $straps] < 2} {
-      error "tie_rails: $name has [llength $rails] rails across $label and [llength $straps] M7 straps"
+      error "tie_north_rails: $name has [llength $rails] rails in the top $span um and [llength $straps] M7 straps"
     }
     set rails [lsort -integer -index 0 $rails]
     set straps [lsort -integer -unique $straps]
@@ -170,7 +142,7 @@ proc tie_rails {y_lo y_hi label} {
       lappend strap_boxes [list $x0 $y0 $x1 $y1]
       incr count
     }
-    puts [format "top_eco: %d M3 ties across %s's %d rails of %s" $count $name [llength $rails] $label]
+    puts [format "top_eco: %d M3 ties across %s's %d rails of the top %.1f um" $count $name [llength $rails] $span]
     set count 0
   }
 

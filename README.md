@@ -85,7 +85,12 @@ earlier runs' figures again at every stage.
 The third and fourth ECO rounds (`make eco3-top`, `make eco4-top`, ECO_ROUND 3 and 4 in
 `top_eco.tcl`) stay in the tree outside the chain and CI. The third ran at commit 7b7808c on
 the second round's routed database of this floorplan; the fourth ran last at commit 9334273,
-on the earlier RTL and floorplan.
+on the earlier RTL and floorplan. A fifth round (`make eco5-top`, rail ties across the
+channel between the partition rows) exists only at commit 7d52d5b, where it ran once on the
+second round's routed database; its final database (not signed off) read one slew pin
+instead of four but -3.2 ps of setup, and the final stage took out its rail tie over the VDD
+hot spot (record "Repair round"). It was taken out of the tree again so that the ECO scripts
+of the chain keep the content its databases were built with.
 
 ## Tools
 
@@ -136,8 +141,10 @@ Open:
   - IR drop on VDD: 2.25% (15.7 mV) against 2.0%, at port 0's `rsp_data` pin buffers, which
     sit on one rail of the channel between the partition rows (41.8, 140.13 um), halfway
     between that rail's grid via stacks 10.8 um apart. VSS reads 1.78%.
-  - Neither is repaired. A repair needs a third ECO round with its route on the second
-    round's routed database, then the final stage and both sign-off runs again.
+  - Neither is repaired. The fifth ECO round (outside the chain) tried both and was not
+    taken: its route cost 3.2 ps of setup, one slew pin stayed over (`wire5433/A`, whose
+    net `_07_` has three loads), and the final stage took out its rail tie over the hot
+    spot, which lay over a column's registers.
 - Flat timing in func at SS fails by 0.7 ps on one path, from `u_column1.port_rst_n` into
   `u_port3`'s fault queue. The other three flat runs pass. This is the kind of path that the
   partition's timing view cannot show: the view holds one setup value per input pin, written
